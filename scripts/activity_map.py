@@ -86,7 +86,8 @@ for name in registers:
     path = rtl_path(name)
     if path in activity:
         high, toggles = activity[path]
-        rows.append((name, "QN", window - high, high, toggles))
+        # the flops drive QN, which is high while the register is low
+        rows.append((name, "QN", high, window - high, toggles))
     else:
         unmatched.append(name)
 for name in macros:
@@ -95,7 +96,7 @@ for name in macros:
         key = f"{path}.rd_out[{bit}]"
         if key in activity:
             high, toggles = activity[key]
-            rows.append((name, f"rd_out[{bit}]", high, window - high, toggles))
+            rows.append((name, f"rd_out[{bit}]", window - high, high, toggles))
 
 top = []
 for key, (high, toggles) in activity.items():
