@@ -142,8 +142,12 @@ AHB slave and the fabric side of the crossing.
 The tree is built in three steps. Before the tree, the ten root gates (``u_cg_*``) are placed in two rows of five
 beside the ``clk`` pin and sized to ``ICGx4``, and each SRAM's clock pin and its access gate are taken off ``clk``.
 The tree builder then buffers ``clk`` and ``hclk`` with ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with clock wires
-estimated as M5 and routed on M4 to M7. After the tree, each access gate is placed beside its SRAM's clock pin,
-sized to ``ICGx4`` because the pin takes 25 fF, and joined to the leaf net of the nearest register on the free tree.
+estimated as M5 and routed on M4 to M7. After the tree, each access gate is placed beside its SRAM's clock pin and
+sized to ``ICGx4``, because the pin takes 25 fF. The eight gates get a branch of their own from the ``clk`` pin: a
+root buffer beside the pin, a buffer chain north to a trunk buffer at the middle of the SRAM row, one buffer over
+each half of the row and one tap buffer in the channel of each SRAM pair, which drives the two gates there. Every
+gate is therefore at the same depth and at about the same wire length from the pin. The branch roots, this one
+included, then get delay buffers until the mean clock arrival below each matches the latest branch mean at SS.
 Every net of the tree that drives only buffers and gates is routed at double width and spacing.
 
 .. list-table:: Clock-domain crossings

@@ -47,7 +47,7 @@ proc insert_delay {root count} {
   }
 }
 
-# mean late arrival at the slow corner over a sample of the registers below a branch root
+# mean late arrival at the slow corner over a sample of the registers, or the SRAM clock pins, below a branch root
 proc branch_mean {root} {
   set pins {}
   set pending [list [[$root getFirstOutput] getNet]]
@@ -59,7 +59,7 @@ proc branch_mean {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {[string match SDF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
       } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
         lappend pending [[$inst getFirstOutput] getNet]
@@ -149,43 +149,32 @@ foreach root $branch_roots {
 utl::info FLW 956 "[dict size $top_buffers] buffers above the branch roots removed,\
   $added delay buffers put after them"
 
-# SRAM clocks on the register tree
-# Each SRAM access gate joins the leaf net of the free-running clk tree that clocks the register nearest to
-# it, and its SRAM goes back on the gate. Only buffers may stand between clk and that leaf, because the
-# access gates run on the ungated clock.
-set free_leaves {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set drives_flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      set output [[$inst getFirstOutput] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-      set drives_flops 1
-    }
-  }
-  if {$drives_flops && [driver_of $net] ne "NULL"} {
-    lappend free_leaves $net
-  }
-}
-if {[llength $free_leaves] == 0} {
-  utl::error FLW 950 "no leaf net of the free clk tree drives registers"
-}
-
-# Each access gate moves beside its SRAM's clock pin and is sized up, because the pin takes 25 fF and the
-# placer left some gates 70 um away, where ICGx1 gave a 600 ps slew and a 430 ps hold miss at the SRAM.
+# SRAM clock branch
+# The eight SRAM access gates get a branch of their own from the clk pin: a root buffer beside the pin, a chain
+# north to a trunk buffer at the middle of the SRAM row, one buffer over each half of the row and one in the
+# channel of each SRAM pair, which drives the two gates there. Every gate then sits at the same depth and at
+# nearly the same wire length from the pin, and the branch balance below brings the mean of the eight SRAM
+# clock pins to the registers' mean. Hanging the gates on leaves of the free tree missed three times
+# (runs 14a to 14c): the leaves near the row are few, and the nearest one put four gates on one net.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc new_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# each access gate beside its SRAM's clock pin, sized up because the pin takes 25 fF
+set gates {}
 set srams 0
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
@@ -206,32 +195,72 @@ foreach sram [$block getInsts] {
     set x [expr {[$macro xMax] + $halo}]
   }
   $gate setLocation $x [expr {min([$pin yMin], [[$block getCoreArea] yMax] - [$strong_gate getHeight])}]
-
-  # nearest register of the free tree
-  lassign [centre $gate] x y
-  set best NULL
-  foreach net $free_leaves {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [centre [$iterm getInst]] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  [$gate findITerm CLK] connect $best
   [$sram findITerm clk] connect $gated_net
-  utl::info FLW 951 "[$sram getName]: gate on [$best getName],\
-    [format %.1f [expr {double($best_distance) / $dbu}]] um from its nearest register"
+  lappend gates $gate
   incr srams
 }
 if {$srams != 8} {
   utl::error FLW 954 "$srams SRAMs taken off the clock before the tree, expected 8"
 }
+
+# the two gates of a pair share the channel between their SRAMs, so gates taken west to east pair up
+set gates [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $gates]
+set channels {}
+foreach {west east} $gates {
+  lassign [centre $west] west_x west_y
+  lassign [centre $east] east_x east_y
+  # across a channel, not across the back-to-back SRAMs of two pairs
+  set gap [expr {($east_x - $west_x) / double($dbu)}]
+  if {$gap < 50 || $gap > 150} {
+    utl::error FLW 959 "SRAM gates [$west getName] and [$east getName] are $gap um apart, not across one channel"
+  }
+  lappend channels [list $west $east [expr {($west_x + $east_x) / 2.0}] [expr {min($west_y, $east_y) - 2 * $row_height}]]
+}
+
+# taps, halves and trunk, bottom up; the halves and the trunk stand in the rows below the SRAM row
+set row_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}
+}]]
+set below_row [expr {$row_bottom - 2 * $row_height}]
+set taps {}
+set index 0
+foreach channel $channels {
+  lassign $channel west east x y
+  set tap [new_clock_buffer clksram_tap_$index $branch_cell $x $y]
+  [$west findITerm CLK] connect [[$tap findITerm Y] getNet]
+  [$east findITerm CLK] connect [[$tap findITerm Y] getNet]
+  lappend taps $tap
+  incr index
+}
+set halves {}
+foreach {first second} $taps side {0 1} {
+  lassign [centre $first] first_x first_y
+  lassign [centre $second] second_x second_y
+  set half [new_clock_buffer clksram_half_$side $branch_cell [expr {($first_x + $second_x) / 2.0}] $below_row]
+  [$first findITerm A] connect [[$half findITerm Y] getNet]
+  [$second findITerm A] connect [[$half findITerm Y] getNet]
+  lappend halves $half
+}
+lassign [centre [lindex $halves 0]] west_x west_y
+lassign [centre [lindex $halves 1]] east_x east_y
+set trunk [new_clock_buffer clksram_trunk $branch_cell [expr {($west_x + $east_x) / 2.0}] $below_row]
+foreach half $halves {
+  [$half findITerm A] connect [[$trunk findITerm Y] getNet]
+}
+
+# root beside the pin, on the pin's own net like the other branch roots, and a chain to the trunk with a
+# buffer about every 60 um
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set sram_root [new_clock_buffer clkbuf_sram [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] \
+  [expr {[$clk_box xMin] + 6 * $dbu}] [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]]
+[$sram_root findITerm A] connect [$block findNet clk]
+[$trunk findITerm A] connect [[$sram_root findITerm Y] getNet]
+lassign [centre $sram_root] root_x root_y
+lassign [centre $trunk] trunk_x trunk_y
+set chain [expr {int((abs($trunk_x - $root_x) + abs($trunk_y - $root_y)) / (60.0 * $dbu))}]
+insert_delay $sram_root $chain
+utl::info FLW 951 "SRAM clock branch: root, $chain chain buffers, trunk, 2 halves, 4 taps, 8 gates"
+lappend branch_roots $sram_root
 
 # branch balance
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
