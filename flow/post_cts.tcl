@@ -265,18 +265,30 @@ lappend branch_roots $sram_root
 # branch balance
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
 # sample of each branch's registers is measured, and every faster branch gets more of the chain buffers
-# after its root, each of which adds about 24 ps at SS.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set means {}
-foreach root $branch_roots {
-  dict set means [$root getName] [branch_mean $root]
-}
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-dict for {name mean} $means {
-  set count [expr {round(($latest - $mean) / 24e-12)}]
-  insert_delay [$block findInst $name] $count
-  utl::info FLW 957 "$name: branch mean [format %.0f [expr {$mean * 1e12}]] ps at SS, $count more delay buffers"
+# after its root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
+# adds less (eight on the SRAM branch added 126 ps in run 15), so a second pass measures again and uses the
+# delay that each branch's own buffers gave.
+set counts {}
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach root $branch_roots {
+    dict set means [$root getName] [branch_mean $root]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {name mean} $means {
+    set step 24e-12
+    if {$pass == 2 && [dict get $counts $name] > 0} {
+      set step [expr {max(8e-12, ($mean - [dict get $first_means $name]) / [dict get $counts $name])}]
+    }
+    set count [expr {round(($latest - $mean) / $step)}]
+    insert_delay [$block findInst $name] $count
+    dict set counts $name $count
+    utl::info FLW 957 "pass $pass, $name: branch mean [format %.0f [expr {$mean * 1e12}]] ps at SS,\
+      $count more delay buffers of [format %.0f [expr {$step * 1e12}]] ps"
+  }
+  set first_means $means
 }
 
 # port budgets count from the mean register clock arrival, which is known only now.

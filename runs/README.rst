@@ -198,3 +198,33 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      -
      - 14_merged_rtl_leaf_chains.rst
+   * - 15, cell mapping of ``u_inv_row`` alone
+     - 2085b7d RTL, Yosys and ABC by hand
+     - synthesis of one unit, four mappings
+     -
+     -
+     -
+     -
+     -
+     - 18,003 to 18,862 (one unit)
+     - 15_sram_clock_branch.rst
+   * - 15, SRAM clock branch
+     - 2085b7d netlist, flow of 1c716e6
+     - clock tree and repair
+     - -491 placed; -444 after the tree and repair (placement parasitics)
+     - -1,958 placed; -2,291 after the tree
+     - -152.6 after 17,231 hold buffers (scan input); +47.3 at the SRAM inputs
+     - not read
+     - not reached
+     - 80,292 at synthesis; +1.4% in hold repair
+     - 15_sram_clock_branch.rst
+   * - 15b, branch balance in two passes
+     - 2085b7d netlist, flow of this record's commit
+     - clock tree and repair
+     - -441 after the tree and repair (placement parasitics)
+     - -2,237
+     - -169.8 after 18,092 hold buffers (scan input); +35.6 at the SRAM inputs
+     - not read
+     - not reached
+     - +1.4% in hold repair
+     - 15_sram_clock_branch.rst
