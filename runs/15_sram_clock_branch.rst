@@ -242,4 +242,4 @@ Own checks on the run 15b tree database, the same way: ``check-power`` passes at
 
 The SRAM input setup did not move, because the branches whose registers drive the SRAM inputs moved later with the
 SRAM clocks: the address path of ``u_inv_transpose/u_sram1`` is long in itself. The build folder keeps the run 15b
-tree database, which the flow of this commit rebuilds.
+tree database, which the flow of commit fa8a1d8 rebuilds.

@@ -219,7 +219,7 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 80,292 at synthesis; +1.4% in hold repair
      - 15_sram_clock_branch.rst
    * - 15b, branch balance in two passes
-     - 2085b7d netlist, flow of this record's commit
+     - 2085b7d netlist, flow of fa8a1d8
      - clock tree and repair
      - -441 after the tree and repair (placement parasitics)
      - -2,237
