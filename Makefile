@@ -26,14 +26,16 @@ ORFS = env $(ORFS_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DES
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) flow/synth.tcl
 SYNTH_SETTINGS = grep -E '^export (DESIGN_NAME|PLATFORM|SYNTH_|ABC_|ADDER_|ASAP7_USE_VT|CORNER |ADDITIONAL_)' flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/scan.tcl flow/macros.tcl flow/pdn.tcl $(wildcard constraints/*.sdc)
-PLACE_INPUTS = flow/pins.tcl flow/stitch.tcl flow/channels.tcl flow/supplies.tcl scripts/check_place.tcl
+GPLACE_INPUTS = flow/pins.tcl flow/stitch.tcl flow/channels.tcl flow/supplies.tcl scripts/check_place.tcl
+PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/detail_route.tcl
 FINAL_INPUTS = flow/final_rc.tcl flow/final_report.tcl
 VIEWS_INPUTS = flow/views.tcl
 SYNTH_KEY := $(firstword $(shell (cat $(SYNTH_INPUTS); $(SYNTH_SETTINGS); echo "$(ORFS_ENV)") | sha1sum))
 FLOORPLAN_KEY := $(firstword $(shell (echo $(SYNTH_KEY); cat $(FLOORPLAN_INPUTS)) | sha1sum))
-PLACE_KEY := $(firstword $(shell (echo $(FLOORPLAN_KEY); cat $(PLACE_INPUTS)) | sha1sum))
+GPLACE_KEY := $(firstword $(shell (echo $(FLOORPLAN_KEY); cat $(GPLACE_INPUTS)) | sha1sum))
+PLACE_KEY := $(firstword $(shell (echo $(GPLACE_KEY); cat $(PLACE_INPUTS)) | sha1sum))
 CTS_KEY := $(firstword $(shell (echo $(PLACE_KEY); cat $(CTS_INPUTS)) | sha1sum))
 ROUTE_KEY := $(firstword $(shell (echo $(CTS_KEY); cat $(ROUTE_INPUTS)) | sha1sum))
 FINAL_KEY := $(firstword $(shell (echo $(ROUTE_KEY); cat $(FINAL_INPUTS)) | sha1sum))
@@ -45,7 +47,7 @@ VIEWS_KEY := $(firstword $(shell (echo $(FINAL_KEY); cat $(VIEWS_INPUTS)) | sha1
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
-gplace: $(STAMPS)/gplace-$(PLACE_KEY)
+gplace: $(STAMPS)/gplace-$(GPLACE_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
@@ -65,7 +67,7 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 # global placement, where CI stops. check_place.tcl fails the stage on an unmatched or missing
 # constraint, an unconstrained endpoint, an illegal SRAM or an open supply pin, here and again after
 # detailed placement.
-$(STAMPS)/gplace-$(PLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+$(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	rm -f $(STAMPS)/gplace-* $(STAMPS)/place-*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_3_check_place \
@@ -74,7 +76,7 @@ $(STAMPS)/gplace-$(PLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	test "$$(tail -n 1 $(REPORTS)/3_3_check_place.txt)" = "0 failed"
 	touch $@
 
-$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(PLACE_KEY)
+$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(GPLACE_KEY)
 	rm -f $(STAMPS)/place-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place \

@@ -1132,6 +1132,17 @@ unit is at most 47% busy, on 32x32 inter blocks with four candidates. The residu
 its capacity, and the level port 249 M beats/s. The size parameter ``LANES`` is 4. At 2 lanes the same load would
 keep the unit 94% busy, and the 8x8 rate of one PC every 16 cycles needs 4.
 
+Cell count
+----------
+
+The products of the passes set a floor under the cell count. The 8-point ADST takes 22 products a vector with
+three-product rotations, and each lane starts a vector every 8 cycles, so the four passes need 11 x ``LANES``
+products a cycle. One registered 21 x 15-bit product takes 3,438 cells with the flow's mapping (run 16), and the
+units outside the passes take 90,553 cells in the run 14 netlist. Products and those units alone therefore come to
+about 166,000 cells at 2 lanes and 242,000 at 4, before any bank, butterfly, buffer or controller. Both lie above the 104,000-cell limit
+and the sign-off size bar of 156,000, so no lane count that the requirements accept meets the planned size of
+about 52,000 cells.
+
 Core and utilization
 --------------------
 
@@ -1410,7 +1421,8 @@ Measured figures
      - Measured
    * - cells after synthesis
      - about 52,000 planned, 104,000 locked
-     - 550,804, 512,290 without buffers and ties (run 12)
+     - 550,804, 512,290 without buffers and ties (run 12); 548,680 (run 14); floor of products and other units
+       about 166,000 at 2 lanes and 242,000 at 4 (run 16)
    * - cells in the final netlist
      - synthesis plus about 5,000
      -
@@ -1422,10 +1434,11 @@ Measured figures
      - 55.3% of the free core area at global placement (run 12)
    * - SLVT share
      - at most 28%
-     - 0.0% placed (run 12)
+     - 0.0% placed (run 12); 0.78% after the tree and repair (run 15b)
    * - setup and hold slack, func and shift
      - at least 0
-     - setup -478 ps at SS in func after placement (run 12)
+     - setup -478 ps at SS in func after placement (run 12), -491 ps (run 14); -441 ps after the tree and repair,
+       hold -170 ps, placement parasitics (run 15b)
    * - cycles per 8x8 PC, four, two and one candidates
      - at most 16
      - 16.00, 16.00, 16.00 (bench)
@@ -1443,7 +1456,7 @@ Measured figures
      -
    * - idle power ratio
      - at most 15%
-     - 3.42%, an estimate on the run 07 placement (README)
+     - 3.33%, an estimate on the run 15b tree database with placement parasitics
    * - static IR drop, VDD and VSS
      - at most 3%
      -

@@ -69,6 +69,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/supplies.tcl
 
 # clock tree and repair

@@ -262,14 +262,70 @@ insert_delay $sram_root $chain
 utl::info FLW 951 "SRAM clock branch: root, $chain chain buffers, trunk, 2 halves, 4 taps, 8 gates"
 lappend branch_roots $sram_root
 
+# trunk rule
+# The nets of the top of each tree get double width and spacing: nets that drive only buffers and gates,
+# span more than 50 um, and lie at most three tree levels below the pin, where the delay buffers after a
+# branch root count as no level. A first trial put 4,582 nets on the rule and global routing then took it off
+# 774 of them (GRT-0273); a second, with every such net over 20 um at any depth, put 1,671 on it, and the
+# router restarted its congestion loop for each net it took the rule off. Repair after the tree stopped on the
+# builder's own rule (ODB-0445), so this rule is taken off for repair and put back after it.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+
+proc trunk_rule {state} {
+  set block [ord::get_db_block]
+  foreach name $::trunk_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  set ::trunk_nets {}
+  if {$state ne "on"} {
+    return
+  }
+  set trunk_span [expr {50 * [$block getDbUnitsPerMicron]}]
+  foreach root {clk hclk} {
+    set pending [list [list [$block findNet $root] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+          set output [[$inst getFirstOutput] getNet]
+          set step [expr {[string match clkdelay_* [$inst getName]] ? 0 : 1}]
+          if {$output ne "NULL" && $depth + $step <= 3} {
+            lappend pending [list $output [expr {$depth + $step}]]
+          }
+        } else {
+          set leaf 1
+        }
+      }
+      set box [$net getTermBBox]
+      if {!$leaf && [driver_of $net] ne "NULL" && [$box dx] + [$box dy] > $trunk_span} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend ::trunk_nets [$net getName]
+      }
+    }
+  }
+}
+set ::trunk_nets {}
+
 # branch balance
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
 # sample of each branch's registers is measured, and every faster branch gets more of the chain buffers
 # after its root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
 # adds less (eight on the SRAM branch added 126 ps in run 15), so a second pass measures again and uses the
 # delay that each branch's own buffers gave.
+# Each pass measures with the trunk rule in place, since the rule lowers the resistance of the longest clock
+# nets. Without it the balance read the SRAM branch of run 15b 62 ps later than the routed widths give (run 16).
 set counts {}
 foreach pass {1 2} {
+  trunk_rule on
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set means {}
@@ -308,6 +364,20 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# clock cells keep their size and threshold voltage
+# Setup repair in run 15b swapped the top of the free tree, its root and its delay buffers to SLVT, which left
+# that branch 45 ps earlier than the balance above had made it.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend clock_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+utl::info FLW 966 "[llength $clock_cells] clock tree cells held from repair"
+trunk_rule off
+
 # TRIAL_REPAIR_ITERATIONS bounds the repair for a trial run on a design that misses the clock by far. Hold
 # goes first there, so that the trial counts hold buffers, and 0 skips repair to judge the tree alone.
 if {[info exists ::env(TRIAL_REPAIR_ITERATIONS)] && $::env(TRIAL_REPAIR_ITERATIONS) ne ""} {
@@ -333,42 +403,6 @@ detailed_placement
 estimate_parasitics -placement
 global_connect
 
-# trunk rule
-# The nets of the top of each tree get double width and spacing: nets that drive only buffers and gates,
-# span more than 50 um, and lie at most three tree levels below the pin, where the delay buffers after a
-# branch root count as no level. A first trial put 4,582 nets on the rule and global routing then took it off
-# 774 of them (GRT-0273); a second, with every such net over 20 um at any depth, put 1,671 on it, and the
-# router restarted its congestion loop for each net it took the rule off.
-set trunk_span [expr {50 * [$block getDbUnitsPerMicron]}]
-set trunk_depth 3
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
-set trunks 0
-foreach root {clk hclk} {
-  set pending [list [list [$block findNet $root] 0]]
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net depth
-    set pending [lrange $pending 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
-        set output [[$inst getFirstOutput] getNet]
-        set step [expr {[string match clkdelay_* [$inst getName]] ? 0 : 1}]
-        if {$output ne "NULL" && $depth + $step <= $trunk_depth} {
-          lappend pending [list $output [expr {$depth + $step}]]
-        }
-      } else {
-        set leaf 1
-      }
-    }
-    set box [$net getTermBBox]
-    if {!$leaf && [driver_of $net] ne "NULL" && [$box dx] + [$box dy] > $trunk_span} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunks
-    }
-  }
-}
-utl::info FLW 953 "$trunks clock trunk nets on double width and spacing"
+# trunk rule, back on once repair is done
+trunk_rule on
+utl::info FLW 953 "[llength $::trunk_nets] clock trunk nets on double width and spacing"

@@ -228,3 +228,23 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - not reached
      - +1.4% in hold repair
      - 15_sram_clock_branch.rst
+   * - 16, cell cost of the lane parts and timing census
+     - 2085b7d RTL, Yosys and ABC by hand; run 15 placement
+     - synthesis of single modules; timing of the placed database
+     - -490.8 placed (10,876 endpoints below -47 ps)
+     - -1,958
+     -
+     -
+     -
+     - 38,456 cells in one lane; 3,438 in one product
+     - 16_floor_and_repair.rst
+   * - 16, setup repair at placement
+     - 2085b7d netlist, flow of this run's commit
+     - detailed placement
+     - -97.0
+     - -291
+     - no miss at SS (ideal clocks)
+     -
+     -
+     - +0.1% in repair; SLVT 1.32% of the cells
+     - 16_floor_and_repair.rst
