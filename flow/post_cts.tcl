@@ -367,15 +367,17 @@ estimate_parasitics -placement
 # clock cells keep their size and threshold voltage
 # Setup repair in run 15b swapped the top of the free tree, its root and its delay buffers to SLVT, which left
 # that branch 45 ps earlier than the balance above had made it.
-set clock_cells {}
+# The flag is set on the database instance, since set_dont_touch finds no instance whose name holds an
+# escaped bracket.
+set clock_cells 0
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
   if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-    lappend clock_cells [$inst getName]
+    $inst setDoNotTouch 1
+    incr clock_cells
   }
 }
-set_dont_touch [get_cells $clock_cells]
-utl::info FLW 966 "[llength $clock_cells] clock tree cells held from repair"
+utl::info FLW 966 "$clock_cells clock tree cells held from repair"
 trunk_rule off
 
 # TRIAL_REPAIR_ITERATIONS bounds the repair for a trial run on a design that misses the clock by far. Hold
