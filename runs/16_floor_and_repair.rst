@@ -229,7 +229,55 @@ takes it off for repair and puts it back after, and holds every cell that drives
 (``set_dont_touch``). Run on the run 15b tree database, its rule procedure put the rule on the same 29 nets as
 before and took it off all of them again.
 
+Tree step (run 16b)
+===================
+
+The tree step was then run on the repaired placement with the hook of dff8854 at 8 threads (about 70 minutes). The
+balance's second pass and the clock report now agree::
+
+    [INFO FLW-0957] pass 2, clkbuf_free: branch mean 803 ps at SS, 0 more delay buffers of 25 ps
+    [INFO FLW-0957] pass 2, clkbuf_sram: branch mean 813 ps at SS, 0 more delay buffers of 23 ps
+    [INFO FLW-0957] pass 2, u_cg_quant/u_icg: branch mean 812 ps at SS, 0 more delay buffers of 22 ps
+    [INFO FLW-0966] 15825 clock tree cells held from repair
+
+.. list-table:: Placement parasitics, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 15b
+     - Run 16b
+   * - free, SRAM and quantizer branch means (clock report)
+     - 785.1, 766.5, 835.4 ps
+     - 802.6, 813.0, 811.5 ps
+   * - all branch means
+     - 785.1 to 848.9 ps
+     - 802.4 to 866.6 ps
+   * - SRAM clock pins against the free registers' mean
+     - -19 ps
+     - +10 ps
+   * - setup WNS and TNS after repair
+     - -440.6 ps, -2,237 ns
+     - -350.8 ps, -905 ns (``u_out/_3234_/ENA``)
+   * - hold endpoints before repair, hold buffers
+     - 13,919, 18,092
+     - 13,505, 18,762
+   * - hold WNS after repair
+     - -169.8 ps (scan input)
+     - -199.0 ps (``u_recon/valid2`` scan input)
+   * - SLVT share, utilization after the tree
+     - 0.78%, 58.05%
+     - 2.05%, 58.12%
+
+One branch is still off. The inverse column branch took four more buffers in the second pass at the 8 ps that its
+first-pass buffer gave, and the four gave about 80 ps, so it ends at 866.6 ps against 802 to 813 ps for the others.
+The smallest step the second pass assumes (8 ps) is too small for a branch whose first buffer stood on a short
+wire. After the tree the worst setup endpoints are clock gate enables again (-571 ps at ``u_cg_resid/u_icg/ENA``
+before repair, -350.8 ps at ``u_out/_3234_/ENA`` after it): a gate's clock arrives early in its branch while its
+enable is launched at the full latency, and the repair may no longer resize the gate.
+
 Not run
 =======
 
-The product measurements are of single modules, without placement, and the digit-serial form was not measured.
+The product measurements are of single modules, without placement, and the digit-serial form was not measured. On the
+run 16b tree database only the SLVT and utilization checks were run; scan, reset and idle power were not, and the
+timing after the tree was read at SS only.

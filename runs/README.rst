@@ -239,7 +239,7 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 38,456 cells in one lane; 3,438 in one product
      - 16_floor_and_repair.rst
    * - 16, setup repair at placement
-     - 2085b7d netlist, flow of this run's commit
+     - 2085b7d netlist, flow of 3128618
      - detailed placement
      - -97.0
      - -291
@@ -247,4 +247,14 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      -
      - +0.1% in repair; SLVT 1.32% of the cells
+     - 16_floor_and_repair.rst
+   * - 16b, tree step with the balance on the trunk rule
+     - 2085b7d netlist, flow of dff8854
+     - clock tree and repair
+     - -351 after the tree and repair (placement parasitics)
+     - -905
+     - -199.0 after 18,762 hold buffers (scan input)
+     - not read
+     - not reached
+     - +1.5% in hold repair; SLVT 2.05%
      - 16_floor_and_repair.rst
