@@ -685,12 +685,12 @@ vector's results differ from the model or two writes land in one word.
    * - constant multiplier
      - 3
      - operand fetch
-     - pre-add
-     - product and rounding
-     - bank write
+     - pre-add, rounding offset
+     - product in carry-save form
+     - final add, bank write
    * - butterfly
      - 1
-     - operand fetch
+     - operand fetch, coefficient sign
      - add, clamp or shift, bank write
      -
      -
@@ -701,6 +701,14 @@ written at the end of the fetch cycle, by a unit or by the bank load, is taken f
 so the operand equals the word as read in the issue cycle. The package lists, for each unit port, the writers and
 the loaded words that the port can meet in its fetch cycle, and the replay fails on any write that a port would
 miss.
+
+Each lane decodes the next cycle's source words, bank loads and unit writes from the control on its way into the
+lane register, so the fetch in a cycle is an AND-OR of registered one-hot selects over the words, the loaded words
+and the writers, and each bank word takes its writer by a registered select in the same way. The rotation unit and
+the constant multiplier give their write flags and words one cycle ahead of their results for this. The butterfly
+operands take the sign or zero of their coefficient on the way into the operand register, one register for each
+output, and a negative coefficient's one joins the butterfly's carry-save row. These registers move the address
+compares and the coefficient select out of the cycle that adds and writes, and change no cycle of the schedules.
 
 The controller runs its timers, bank loads and output stage one cycle ahead of the lanes and registers the lane
 control, so the lanes see the same control in the same cycle as the schedules give it. The fields of an input beat
@@ -716,7 +724,9 @@ keeps in registers the timer that will own the unit in the next cycle if no vect
 schedule, region and parity), so these lookups start from flops. A vector loaded in the current cycle starts at
 count 0 and has its own lookup at that count, which replaces the registered owner unless the odd-parity timer
 holds the unit. The operations issued in a cycle are the registered result of the previous cycle's fetch lookup,
-so every unit table is read once per cycle.
+so every unit table is read once per cycle. A bank load never falls on a first beat, so the configuration of the
+loaded vector, its unit spans at counts 0 and 1 and the flag that marks the last element are taken from registers
+written at earlier beats, and the input context reaches neither the owner registers nor the fetch lookups.
 
 The rotation unit and the constant multiplier round by 13 bits in every pass. The controller doubles the
 constants of the 12-bit tables, and it negates the constants of a negated result and lowers its rounding offset by

@@ -595,6 +595,11 @@ module uvtx_cost (
   assign owed        = result_count + 4'(pending_valid_q) + 4'(high_valid_q) + 4'(low_valid_q) + 4'(job_count)
                        + 4'(job_push) + 4'(in_finisher);
 
+  // the count is formed before the pop, so the output unit's res_ready only selects
+  logic [3:0] result_held;
+
+  assign result_held = result_count + 4'(result_push);
+
   // The pipeline stops two cycles after owed passes the mark, one more than the FIFO margin was
   // first sized for, because adv is registered, so the mark is one lower.
   always_ff @(posedge clk) begin
@@ -602,7 +607,7 @@ module uvtx_cost (
       res_valid <= 1'b0;
       cost_full <= 1'b0;
     end else begin
-      res_valid <= (result_count + 4'(result_push) - 4'(res_valid && res_ready)) != 4'd0;
+      res_valid <= (res_valid && res_ready) ? result_held != 4'd1 : result_held != 4'd0;
       cost_full <= owed > 4'd3;
     end
   end

@@ -2,9 +2,9 @@ module uvtx_kernel_bfy #(
   parameter int WW = 20,
   parameter int CB = 0
 ) (
-  input  logic signed [WW-1:0] x,
-  input  logic signed [WW-1:0] y,
-  input  logic [7:0]           coef,
+  input  logic [1:0][WW+1:0]   x,
+  input  logic [1:0][WW+1:0]   y,
+  input  logic [1:0][1:0]      ones,
   input  logic                 sat_u,
   input  logic                 sat_v,
   input  logic [1:0]           shift_u,
@@ -17,16 +17,6 @@ module uvtx_kernel_bfy #(
 
   localparam int WS = WW + 2;
   localparam int CL = CB > 1 ? CB : 2;
-
-  // coefficient code with the output negation applied: 0 zero, 1 plus, 3 minus; a minus
-  // takes the ones' complement here and adds its one in the carry-save row below
-  function automatic logic [WS-1:0] operand(input logic [1:0] code, input logic signed [WW-1:0] value);
-    case (code)
-      2'd1:    return WS'(value);
-      2'd3:    return ~WS'(value);
-      default: return '0;
-    endcase
-  endfunction
 
   // The saturation range of a negated result is mirrored, so -clamp(s) = clamp'(-s). The
   // limits are found from the upper bits of the sum, so no compare follows the add. The
@@ -71,15 +61,12 @@ module uvtx_kernel_bfy #(
   logic signed [WS-1:0]    sum_u;
   logic signed [WS-1:0]    sum_v;
 
+  // operands arrive with the coefficient applied; a minus is a ones' complement, and its
+  // one is added here
   for (genvar o = 0; o < 2; o++) begin : g_sum
-    logic minus_x;
-    logic minus_y;
-
-    assign minus_x    = coef[4*o +: 2] == 2'd3;
-    assign minus_y    = coef[4*o + 2 +: 2] == 2'd3;
-    assign rows[o][0] = operand(coef[4*o +: 2], x);
-    assign rows[o][1] = operand(coef[4*o + 2 +: 2], y);
-    assign rows[o][2] = WS'({minus_x && minus_y, minus_x ^ minus_y});
+    assign rows[o][0] = x[o];
+    assign rows[o][1] = y[o];
+    assign rows[o][2] = WS'(ones[o]);
 
     uvtx_pipe_csa_tree #(.N(3), .W(WS)) u_tree (
       .rows (rows[o]),

@@ -89,6 +89,7 @@ module uvtx_kernel_ctrl
   // serial input beats
   cfg_t       cur_cfg;
   logic [4:0] elem_count;
+  logic       count_last;
   logic       parity;
   cfg_t       beat_cfg_now;
   logic [4:0] beat_elem_now;
@@ -98,12 +99,16 @@ module uvtx_kernel_ctrl
   assign beat_elem_now  = in_first ? 5'd0 : elem_count;
   assign beat_start_now = beat_elem_now == 5'd0;
 
+  // count_last marks a held count at the last element, so the bank load starts from flops.
+  // A first beat is never a last one.
   always_ff @(posedge clk) begin
     if (rst) begin
       elem_count <= '0;
+      count_last <= 1'b0;
       parity     <= 1'b0;
     end else if (in_valid) begin
       elem_count <= beat_elem_now == (5'(4) << beat_cfg_now.log2n) - 5'd1 ? 5'd0 : beat_elem_now + 5'd1;
+      count_last <= beat_elem_now + 5'd1 == (5'(4) << beat_cfg_now.log2n) - 5'd1;
       if (beat_start_now)
         parity <= !parity;
     end else if (VEC_IN && in_vec_valid) begin
@@ -166,7 +171,7 @@ module uvtx_kernel_ctrl
       raw_beat.valid = 1'b1;
       raw_beat.cfg   = beat_cfg_now;
       raw_beat.elem  = beat_elem_now;
-      raw_beat.last  = beat_elem_now == (5'(4) << beat_cfg_now.log2n) - 5'd1;
+      raw_beat.last  = !in_first && count_last;
       raw_beat.par   = beat_start_now ? !parity : parity;
       raw_beat.first = beat_start_now ? in_first : cur_first;
     end else if (VEC_IN && in_vec_valid) begin
@@ -213,20 +218,40 @@ module uvtx_kernel_ctrl
 
   vector_t load;
   vector_t q4_done_q;
+  cfg_t    load_cfg;
+  logic    load_par;
+
+  // A load is never taken at a first beat, so its configuration and parity are selected
+  // from registers rather than from the beat, which keeps the input context off the
+  // owner and operation lookups. The held vector is chosen by vec_busy alone, because no
+  // serial beat arrives while it is busy (asserted below).
+  always_comb begin
+    if (DELAY_IN) begin
+      load_cfg = beat.cfg;
+      load_par = beat.par;
+    end else if (VEC_IN && vec_busy) begin
+      load_cfg = vec_cfg;
+      load_par = vec_parity;
+    end else begin
+      load_cfg = cur_cfg;
+      load_par = parity;
+    end
+  end
 
   assign load.valid = beat.valid && beat.last;
-  assign load.cfg   = beat.cfg;
-  assign load.par   = beat.par;
+  assign load.cfg   = load_cfg;
+  assign load.par   = load_par;
   assign load.first = beat.first;
 
+  // the 4-point stage keeps the beat's own fields, which reach the lane control in every cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       q4_done_q <= '0;
     end else begin
       q4_done_q.valid <= load.valid && load.cfg.log2n == 2'd0;
-      q4_done_q.cfg   <= load.cfg;
-      q4_done_q.par   <= load.par;
-      q4_done_q.first <= load.first;
+      q4_done_q.cfg   <= beat.cfg;
+      q4_done_q.par   <= beat.par;
+      q4_done_q.first <= beat.first;
     end
   end
 
@@ -325,6 +350,39 @@ module uvtx_kernel_ctrl
     return span;
   endfunction
 
+  // unit spans of a vector loaded now, at counts 0 and 1
+  function automatic logic [1:0][3:0] start_spans(input cfg_t cfg);
+    timer_t t;
+    t        = '0;
+    t.active = 1'b1;
+    t.cfg    = cfg;
+    for (int c = 0; c < 2; c++) begin
+      t.count        = 6'(c);
+      start_spans[c] = unit_spans(t);
+    end
+  endfunction
+
+  // start spans of the held serial and vector configurations
+  logic [1:0][3:0] cur_spans;
+  logic [1:0][3:0] vec_spans;
+  logic [1:0][3:0] load_spans;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first)
+      cur_spans <= start_spans(derive(in_ctx));
+    if (in_vec_valid)
+      vec_spans <= start_spans(derive(in_ctx));
+  end
+
+  always_comb begin
+    if (DELAY_IN)
+      load_spans = start_spans(beat.cfg);
+    else if (VEC_IN && vec_busy)
+      load_spans = vec_spans;
+    else
+      load_spans = cur_spans;
+  end
+
   // Timers of the next cycle when no vector loads, kept in their own registers together
   // with the timer that will own each unit, so the fetch lookups of running timers start
   // from flops. A vector loaded now starts at count 0 and takes a lookup of its schedule
@@ -366,7 +424,7 @@ module uvtx_kernel_ctrl
         candidate[p]       = loaded;
         candidate[p].count = 6'd1;
       end
-      candidate_span[p] = unit_spans(candidate[p]);
+      candidate_span[p] = load_here[p] ? load_spans[1] : unit_spans(stepped_on[p]);
     end
     for (int u = 0; u < 4; u++) begin
       owner_next[u].span  = candidate_span[0][u] || candidate_span[1][u];
@@ -395,15 +453,13 @@ module uvtx_kernel_ctrl
     end
   end
 
-  logic [3:0] load_span;
   logic [3:0] take_load;
   logic [3:0] fetch_on;
   ops_t       next_ops;
 
   always_comb begin
-    load_span = unit_spans(loaded);
     for (int u = 0; u < 4; u++) begin
-      take_load[u] = load_any && load_span[u] && !owner[u].odd;
+      take_load[u] = load_any && load_spans[0][u] && !owner[u].odd;
       fetch_on[u]  = take_load[u] || owner[u].span;
     end
 

@@ -64,16 +64,33 @@ module uvtx_kernel_lane
        FWD_WRITE_C32_U, FWD_WRITE_ROT_V, FWD_WRITE_ROT_U};
 
   // Own copy of the control, so that no control net fans out across the lanes. The keep
-  // stops synthesis from merging the identical registers of the lanes into one.
+  // stops synthesis from merging the identical registers of the lanes into one. Operand
+  // and write words are decoded from the next control into select registers below, so
+  // the copy leaves them out.
+  lane_ctrl_t ctl_d;
+  lane_ctrl_t ctl_kept;
   lane_ctrl_t ctl;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst)
-      ctl <= '0;
-    else
-      ctl <= ctl_next;
+  always_comb begin
+    ctl_d    = rst ? '0 : ctl_next;
+    ctl_kept = ctl_d;
+    ctl_kept.rot_src_x = '0;
+    ctl_kept.rot_src_y = '0;
+    ctl_kept.c32_src_x = '0;
+    ctl_kept.c32_src_y = '0;
+    ctl_kept.bfy_src_x = '0;
+    ctl_kept.bfy_src_y = '0;
+    ctl_kept.bfy_dst_u = '0;
+    ctl_kept.bfy_dst_v = '0;
+    ctl_kept.bfy_wr_u  = '0;
+    ctl_kept.bfy_wr_v  = '0;
+    ctl_kept.bfy_coef  = '0;
+    ctl_kept.fetch_load = '0;
   end
+
+  (* keep *)
+  always_ff @(posedge clk)
+    ctl <= ctl_kept;
 
   // input registers
   logic signed [IW-1:0]      in_q;
@@ -171,57 +188,83 @@ module uvtx_kernel_lane
   // work bank; each unit port reaches only the words its schedules use
   logic signed [WW-1:0] work [WORDS];
 
-  // unit results written at the end of this cycle
-  logic                      rot_wr_u;
-  logic                      rot_wr_v;
-  logic [5:0]                rot_dst_u;
-  logic [5:0]                rot_dst_v;
+  // unit results written at the end of this cycle, in the order rot_u, rot_v, c32_u,
+  // bfy0_u, bfy0_v, bfy1_u, bfy1_v, with their flags and words one cycle ahead
+  logic                      rot_early_wr_u;
+  logic                      rot_early_wr_v;
+  logic [5:0]                rot_early_dst_u;
+  logic [5:0]                rot_early_dst_v;
   logic signed [WW-1:0]      rot_u;
   logic signed [WW-1:0]      rot_v;
-  logic                      c32_wr;
-  logic [5:0]                c32_dst;
+  logic                      c32_early_wr;
+  logic [5:0]                c32_early_dst;
   logic signed [WW-1:0]      c32_u;
   logic signed [1:0][WW-1:0] bfy_u;
   logic signed [1:0][WW-1:0] bfy_v;
-  logic [6:0]                write_valid;
-  logic [6:0][5:0]           write_word;
+  logic [6:0]                next_write_valid;
+  logic [6:0][5:0]           next_write_word;
   logic signed [6:0][WW-1:0] write_value;
 
-  assign write_valid = {ctl.bfy_valid[1] & ctl.bfy_wr_v[1], ctl.bfy_valid[1] & ctl.bfy_wr_u[1],
-                        ctl.bfy_valid[0] & ctl.bfy_wr_v[0], ctl.bfy_valid[0] & ctl.bfy_wr_u[0],
-                        c32_wr, rot_wr_v, rot_wr_u};
-  assign write_word  = {ctl.bfy_dst_v[1], ctl.bfy_dst_u[1], ctl.bfy_dst_v[0], ctl.bfy_dst_u[0],
-                        c32_dst, rot_dst_v, rot_dst_u};
-  assign write_value = {bfy_v[1], bfy_u[1], bfy_v[0], bfy_u[0], c32_u, rot_v, rot_u};
+  assign next_write_valid = {ctl_d.bfy_valid[1] & ctl_d.bfy_wr_v[1], ctl_d.bfy_valid[1] & ctl_d.bfy_wr_u[1],
+                             ctl_d.bfy_valid[0] & ctl_d.bfy_wr_v[0], ctl_d.bfy_valid[0] & ctl_d.bfy_wr_u[0],
+                             c32_early_wr, rot_early_wr_v, rot_early_wr_u};
+  assign next_write_word  = {ctl_d.bfy_dst_v[1], ctl_d.bfy_dst_u[1], ctl_d.bfy_dst_v[0], ctl_d.bfy_dst_u[0],
+                             c32_early_dst, rot_early_dst_v, rot_early_dst_u};
+  assign write_value      = {bfy_v[1], bfy_u[1], bfy_v[0], bfy_u[0], c32_u, rot_v, rot_u};
 
-  // words that take the input buffer at the end of this cycle; the fetch has its own copy
-  // of the load groups, away from the fan-out of the bank writes
+  // words that take the input buffer at the end of this cycle
   logic [WORDS-1:0]          loading;
-  logic [WORDS-1:0]          fetch_loading;
   logic signed [WW-1:0]      loaded [WORDS];
 
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      loaded[w]        = WW'(ibuf[w % 32]);
-      loading[w]       = w < 32 && ctl.w_load[w / 8];
-      fetch_loading[w] = w < 32 && ctl.fetch_load[w / 8];
+      loaded[w]  = WW'(ibuf[w % 32]);
+      loading[w] = w < 32 && ctl.w_load[w / 8];
     end
   end
 
-  // Operands are fetched in the cycle before issue. A word written at the end of that cycle
-  // is taken from its writer or from the input buffer, so the operand equals a read in the
-  // issue cycle; the masks name the writers and loaded words each port can meet there.
-  function automatic logic signed [WW-1:0] fetch(input logic [5:0] address, input logic [39:0] read_mask,
-                                                 input logic [39:0] load_mask, input logic [6:0] bypass_mask);
+  // Operand selects, registered in the cycle before the fetch. A word written at the end of
+  // the fetch cycle is taken from its writer, and a word loaded then from the input buffer,
+  // so the operand equals a read in the issue cycle. The masks name the words, loads and
+  // writers that each port can meet.
+  typedef struct packed {
+    logic [WORDS-1:0] work;
+    logic [WORDS-1:0] load;
+    logic [6:0]       pass;
+  } fetch_sel_t;
+
+  // words of the load groups that take the input buffer in the next cycle
+  logic [WORDS-1:0] next_loading;
+
+  always_comb begin
+    next_loading = '0;
+    for (int g = 0; g < 4; g++)
+      next_loading[8*g +: 8] = {8{ctl_d.fetch_load[g]}};
+  end
+
+  function automatic fetch_sel_t fetch_select(input logic [5:0] address, input logic [39:0] read_mask,
+                                              input logic [39:0] load_mask, input logic [6:0] bypass_mask);
+    fetch_sel_t       sel;
+    logic [WORDS-1:0] word;
+    logic [WORDS-1:0] loads;
+    for (int s = 0; s < 7; s++)
+      sel.pass[s] = bypass_mask[s] && next_write_valid[s] && next_write_word[s] == address;
+    word     = sel.pass == '0 ? WORDS'(1) << address : '0;
+    loads    = load_mask & next_loading;
+    sel.load = word & loads;
+    sel.work = word & read_mask & ~loads;
+    return sel;
+  endfunction
+
+  function automatic logic signed [WW-1:0] fetch(input fetch_sel_t sel);
     logic signed [WW-1:0] term [64];
     logic signed [WW-1:0] passed;
-    logic                 hit;
     for (int w = 0; w < 64; w++) begin
       term[w] = '0;
-      if (w < WORDS && load_mask[w] && fetch_loading[w])
-        term[w] = address == 6'(w) ? loaded[w] : '0;
-      else if (w < WORDS && read_mask[w])
-        term[w] = address == 6'(w) ? work[w] : '0;
+      if (w < WORDS && sel.load[w])
+        term[w] = loaded[w];
+      else if (w < WORDS && sel.work[w])
+        term[w] = work[w];
     end
 
     // balanced OR tree; a chain here would set the clock
@@ -230,34 +273,73 @@ module uvtx_kernel_lane
         term[w] = term[w] | term[w + step];
     end
 
-    hit    = 1'b0;
     passed = '0;
     for (int s = 0; s < 7; s++) begin
-      if (bypass_mask[s] && write_valid[s] && write_word[s] == address) begin
-        hit    = 1'b1;
+      if (sel.pass[s])
         passed = passed | write_value[s];
-      end
     end
-    return hit ? passed : term[0];
+    return passed | term[0];
+  endfunction
+
+  fetch_sel_t       sel_rot_x;
+  fetch_sel_t       sel_rot_y;
+  fetch_sel_t       sel_c32_x;
+  fetch_sel_t       sel_c32_y;
+  fetch_sel_t [1:0] sel_bfy_x;
+  fetch_sel_t [1:0] sel_bfy_y;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sel_rot_x    <= fetch_select(ctl_d.rot_src_x, READ_ROT_X, LOAD_ROT_X, BYPASS_ROT_X);
+    sel_rot_y    <= fetch_select(ctl_d.rot_src_y, READ_ROT_Y, LOAD_ROT_Y, BYPASS_ROT_Y);
+    sel_c32_x    <= fetch_select(ctl_d.c32_src_x, READ_C32_X, LOAD_C32_X, BYPASS_C32_X);
+    sel_c32_y    <= fetch_select(ctl_d.c32_src_y, READ_C32_Y, LOAD_C32_Y, BYPASS_C32_Y);
+    sel_bfy_x[0] <= fetch_select(ctl_d.bfy_src_x[0], READ_BFY0_X, LOAD_BFY0_X, BYPASS_BFY0_X);
+    sel_bfy_y[0] <= fetch_select(ctl_d.bfy_src_y[0], READ_BFY0_Y, LOAD_BFY0_Y, BYPASS_BFY0_Y);
+    sel_bfy_x[1] <= fetch_select(ctl_d.bfy_src_x[1], READ_BFY1_X, LOAD_BFY1_X, BYPASS_BFY1_X);
+    sel_bfy_y[1] <= fetch_select(ctl_d.bfy_src_y[1], READ_BFY1_Y, LOAD_BFY1_Y, BYPASS_BFY1_Y);
+  end
+
+  // Butterfly operands take their coefficient code on the way into the register, one copy
+  // for each output: 0 zero, 1 plus, 3 minus, where a minus is the ones' complement and its
+  // one joins the correction row.
+  function automatic logic [WW+1:0] operand(input logic [1:0] code, input logic signed [WW-1:0] value);
+    case (code)
+      2'd1:    return (WW+2)'(value);
+      2'd3:    return ~(WW+2)'(value);
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] ones(input logic [1:0] code_x, input logic [1:0] code_y);
+    return {code_x == 2'd3 && code_y == 2'd3, (code_x == 2'd3) ^ (code_y == 2'd3)};
   endfunction
 
   // operand registers
-  logic signed [WW-1:0]      rot_x;
-  logic signed [WW-1:0]      rot_y;
-  logic signed [WW-1:0]      c32_x;
-  logic signed [WW-1:0]      c32_y;
-  logic signed [1:0][WW-1:0] bfy_x;
-  logic signed [1:0][WW-1:0] bfy_y;
+  logic signed [WW-1:0]         rot_x;
+  logic signed [WW-1:0]         rot_y;
+  logic signed [WW-1:0]         c32_x;
+  logic signed [WW-1:0]         c32_y;
+  logic [1:0][1:0][WW+1:0]      bfy_x;
+  logic [1:0][1:0][WW+1:0]      bfy_y;
+  logic [1:0][1:0][1:0]         bfy_ones;
 
   always_ff @(posedge clk) begin
-    rot_x    <= ctl.rot_fetch ? fetch(ctl.rot_src_x, READ_ROT_X, LOAD_ROT_X, BYPASS_ROT_X) : q4_next;
-    rot_y    <= ctl.rot_fetch ? fetch(ctl.rot_src_y, READ_ROT_Y, LOAD_ROT_Y, BYPASS_ROT_Y) : q4_next;
-    c32_x    <= fetch(ctl.c32_src_x, READ_C32_X, LOAD_C32_X, BYPASS_C32_X);
-    c32_y    <= fetch(ctl.c32_src_y, READ_C32_Y, LOAD_C32_Y, BYPASS_C32_Y);
-    bfy_x[0] <= fetch(ctl.bfy_src_x[0], READ_BFY0_X, LOAD_BFY0_X, BYPASS_BFY0_X);
-    bfy_y[0] <= fetch(ctl.bfy_src_y[0], READ_BFY0_Y, LOAD_BFY0_Y, BYPASS_BFY0_Y);
-    bfy_x[1] <= fetch(ctl.bfy_src_x[1], READ_BFY1_X, LOAD_BFY1_X, BYPASS_BFY1_X);
-    bfy_y[1] <= fetch(ctl.bfy_src_y[1], READ_BFY1_Y, LOAD_BFY1_Y, BYPASS_BFY1_Y);
+    logic signed [WW-1:0] fetched_x;
+    logic signed [WW-1:0] fetched_y;
+    rot_x <= ctl.rot_fetch ? fetch(sel_rot_x) : q4_next;
+    rot_y <= ctl.rot_fetch ? fetch(sel_rot_y) : q4_next;
+    c32_x <= fetch(sel_c32_x);
+    c32_y <= fetch(sel_c32_y);
+    for (int b = 0; b < 2; b++) begin
+      fetched_x = fetch(sel_bfy_x[b]);
+      fetched_y = fetch(sel_bfy_y[b]);
+      for (int o = 0; o < 2; o++) begin
+        bfy_x[b][o]    <= operand(ctl_d.bfy_coef[b][4*o +: 2], fetched_x);
+        bfy_y[b][o]    <= operand(ctl_d.bfy_coef[b][4*o + 2 +: 2], fetched_y);
+        bfy_ones[b][o] <= ones(ctl_d.bfy_coef[b][4*o +: 2], ctl_d.bfy_coef[b][4*o + 2 +: 2]);
+      end
+    end
   end
 
   // units
@@ -277,10 +359,10 @@ module uvtx_kernel_lane
     .wr_v      (ctl.rot_wr_v),
     .neg_u     (ctl.rot_neg_u),
     .neg_v     (ctl.rot_neg_v),
-    .out_wr_u  (rot_wr_u),
-    .out_wr_v  (rot_wr_v),
-    .out_dst_u (rot_dst_u),
-    .out_dst_v (rot_dst_v),
+    .early_wr_u (rot_early_wr_u),
+    .early_wr_v (rot_early_wr_v),
+    .early_dst_u(rot_early_dst_u),
+    .early_dst_v(rot_early_dst_v),
     .out_u     (rot_u),
     .out_v     (rot_v),
     .q4_y      (q4_y)
@@ -297,8 +379,8 @@ module uvtx_kernel_lane
     .double  (ctl.c32_double),
     .dst     (ctl.c32_dst),
     .neg     (ctl.c32_neg),
-    .out_wr  (c32_wr),
-    .out_dst (c32_dst),
+    .early_wr (c32_early_wr),
+    .early_dst(c32_early_dst),
     .out_u   (c32_u)
   );
 
@@ -306,7 +388,7 @@ module uvtx_kernel_lane
     uvtx_kernel_bfy #(.WW(WW), .CB(CB)) u_bfy (
       .x       (bfy_x[b]),
       .y       (bfy_y[b]),
-      .coef    (ctl.bfy_coef[b]),
+      .ones    (bfy_ones[b]),
       .sat_u   (ctl.bfy_sat_u[b]),
       .sat_v   (ctl.bfy_sat_v[b]),
       .shift_u (ctl.bfy_shift_u[b]),
@@ -318,7 +400,16 @@ module uvtx_kernel_lane
     );
   end
 
-  // work-bank writes; the schedule never writes one word twice in a cycle
+  // Work-bank writes, with the word selects registered from the next cycle's writers. The
+  // schedule never writes one word twice in a cycle.
+  logic [6:0][WORDS-1:0] write_sel;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 7; s++)
+      write_sel[s] <= next_write_valid[s] ? WRITE_MASK[s] & (WORDS'(1) << next_write_word[s]) : '0;
+  end
+
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic                 hit;
     logic signed [WW-1:0] value;
@@ -327,7 +418,7 @@ module uvtx_kernel_lane
       hit   = 1'b0;
       value = '0;
       for (int s = 0; s < 7; s++) begin
-        if (WRITE_MASK[s][w] && write_valid[s] && write_word[s] == 6'(w)) begin
+        if (write_sel[s][w]) begin
           hit   = 1'b1;
           value = value | write_value[s];
         end
@@ -343,26 +434,50 @@ module uvtx_kernel_lane
   end
 
   // 4-point results, with the inverse DCT4 output butterflies
+  logic signed [3:0][WW:0]   q4_sum;
   logic signed [3:0][WW-1:0] q4_out;
+
+  // true when value lies outside the signed range of the given width, found from the bits
+  // above it rather than by a compare after the add
+  function automatic logic above(input logic signed [WW:0] value, input int bits);
+    logic upper;
+    upper = 1'b0;
+    for (int i = bits - 1; i < WW; i++)
+      upper = upper | value[i];
+    return !value[WW] && upper;
+  endfunction
+
+  function automatic logic below(input logic signed [WW:0] value, input int bits);
+    logic upper;
+    upper = 1'b1;
+    for (int i = bits - 1; i < WW; i++)
+      upper = upper & value[i];
+    return value[WW] && !upper;
+  endfunction
 
   function automatic logic signed [WW-1:0] clamp_h(input logic signed [WW:0] value);
     if (CB == 0)
       return WW'(value);
-    if (value > (WW+1)'((1 <<< (CB - 1)) - 1))
+    if (above(value, CB))
       return WW'((1 <<< (CB - 1)) - 1);
-    if (value < -(WW+1)'(1 <<< (CB - 1)))
+    if (below(value, CB))
       return -WW'(1 <<< (CB - 1));
     return WW'(value);
   endfunction
 
   always_comb begin
     if (INV && ctl.q4_post) begin
-      q4_out[0] = clamp_h((WW+1)'($signed(q4_y[1])) + (WW+1)'($signed(q4_y[3])));
-      q4_out[1] = clamp_h((WW+1)'($signed(q4_y[0])) + (WW+1)'($signed(q4_y[2])));
-      q4_out[2] = clamp_h((WW+1)'($signed(q4_y[0])) - (WW+1)'($signed(q4_y[2])));
-      q4_out[3] = clamp_h((WW+1)'($signed(q4_y[1])) - (WW+1)'($signed(q4_y[3])));
+      q4_sum[0] = (WW+1)'($signed(q4_y[1])) + (WW+1)'($signed(q4_y[3]));
+      q4_sum[1] = (WW+1)'($signed(q4_y[0])) + (WW+1)'($signed(q4_y[2]));
+      q4_sum[2] = (WW+1)'($signed(q4_y[0])) - (WW+1)'($signed(q4_y[2]));
+      q4_sum[3] = (WW+1)'($signed(q4_y[1])) - (WW+1)'($signed(q4_y[3]));
+      for (int k = 0; k < 4; k++)
+        q4_out[k] = clamp_h(q4_sum[k]);
     end else begin
-      q4_out = q4_y;
+      for (int k = 0; k < 4; k++) begin
+        q4_sum[k] = (WW+1)'($signed(q4_y[k]));
+        q4_out[k] = q4_y[k];
+      end
     end
   end
 
@@ -382,20 +497,29 @@ module uvtx_kernel_lane
   end
 
   // output conditioning
-  // Round2 as the shifted value plus the last bit shifted out
+  // Round2 as the shifted value plus the last bit shifted out. The inverse row pass then
+  // saturates to 16 bits; the limits are decided from the shifted value and that bit in
+  // parallel with the add.
   function automatic logic signed [OW-1:0] round_out(input logic signed [WW-1:0] value,
                                                      input logic [2:0] shift);
+    logic signed [WW:0] shifted;
+    logic               half;
     logic signed [WW:0] rounded;
+    logic               over;
+    logic               under;
     case (shift)
-      3'd1:    rounded = (WW+1)'(value >>> 1) + (WW+1)'(value[0]);
-      3'd2:    rounded = (WW+1)'(value >>> 2) + (WW+1)'(value[1]);
-      3'd4:    rounded = (WW+1)'(value >>> 4) + (WW+1)'(value[3]);
-      default: rounded = (WW+1)'(value);
+      3'd1:    begin shifted = (WW+1)'(value >>> 1); half = value[0]; end
+      3'd2:    begin shifted = (WW+1)'(value >>> 2); half = value[1]; end
+      3'd4:    begin shifted = (WW+1)'(value >>> 4); half = value[3]; end
+      default: begin shifted = (WW+1)'(value); half = 1'b0; end
     endcase
+    rounded = shifted + (WW+1)'(half);
     if (PASS == PASS_INV_ROW) begin
-      if (rounded > (WW+1)'(32767))
+      over  = above(shifted, 16) || (shifted == (WW+1)'(32767) && half);
+      under = below(shifted, 16);
+      if (over)
         return OW'(32767);
-      if (rounded < -(WW+1)'(32768))
+      if (under)
         return -OW'(32768);
     end
     return OW'(rounded);
@@ -438,13 +562,26 @@ module uvtx_kernel_lane
     end
   endgenerate
 
-  // vector output; vectors are 4x4 only, whose output shift is 0
+  // Vector output; vectors are 4x4 only, whose output shift is 0. The inverse row pass
+  // saturates the butterfly sums to 16 bits directly, which equals the 18-bit clamp followed
+  // by the output saturation.
+  function automatic logic signed [OW-1:0] vector_out(input logic signed [WW:0] sum,
+                                                      input logic signed [WW-1:0] value);
+    if (PASS != PASS_INV_ROW)
+      return OW'(value);
+    if (above(sum, 16))
+      return OW'(32767);
+    if (below(sum, 16))
+      return -OW'(32768);
+    return OW'(sum);
+  endfunction
+
   generate
     if (VEC_OUT) begin : g_vec_out
       always_ff @(posedge clk) begin
         if (ctl.vec_out) begin
           for (int k = 0; k < 4; k++)
-            out_vec[k] <= round_out($signed(q4_out[k]), 3'd0);
+            out_vec[k] <= vector_out(q4_sum[k], q4_out[k]);
         end
       end
     end else begin : g_no_vec_out

@@ -14,10 +14,10 @@ module uvtx_kernel_rot #(
   input  logic                        wr_v,
   input  logic                        neg_u,
   input  logic                        neg_v,
-  output logic                        out_wr_u,
-  output logic                        out_wr_v,
-  output logic [5:0]                  out_dst_u,
-  output logic [5:0]                  out_dst_v,
+  output logic                        early_wr_u,
+  output logic                        early_wr_v,
+  output logic [5:0]                  early_dst_u,
+  output logic [5:0]                  early_dst_v,
   output logic signed [WW-1:0]        out_u,
   output logic signed [WW-1:0]        out_v,
   output logic signed [3:0][WW-1:0]   q4_y
@@ -110,10 +110,6 @@ module uvtx_kernel_rot #(
   logic [3:0][4:0][WA-1:0] terms;
   logic [3:0][WA-1:0]      terms_sum;
   logic [3:0][WA-1:0]      terms_carry;
-  logic [5:0]              s2_dst_u;
-  logic [5:0]              s2_dst_v;
-  logic                    s2_wr_u;
-  logic                    s2_wr_v;
 
   // Odd accumulators serve the 4-point steps only, so they restart on the first step
   // alone and keep the restart and pair selects apart from those of the even ones.
@@ -143,20 +139,16 @@ module uvtx_kernel_rot #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_dst_u <= s1_dst_u;
-    s2_dst_v <= s1_dst_v;
-    s2_wr_u  <= s1_wr_u;
-    s2_wr_v  <= s1_wr_v;
-  end
+  // Write flags and words leave a cycle ahead of their results, so that the bank can
+  // register its word selects.
+  assign early_wr_u  = s1_wr_u;
+  assign early_wr_v  = s1_wr_v;
+  assign early_dst_u = s1_dst_u;
+  assign early_dst_v = s1_dst_v;
 
   // results, rounded by 13
-  assign out_wr_u  = s2_wr_u;
-  assign out_wr_v  = s2_wr_v;
-  assign out_dst_u = s2_dst_u;
-  assign out_dst_v = s2_dst_v;
-  assign out_u     = WW'(acc[0] >>> 13);
-  assign out_v     = WW'(acc[2] >>> 13);
+  assign out_u = WW'(acc[0] >>> 13);
+  assign out_v = WW'(acc[2] >>> 13);
 
   for (genvar k = 0; k < 4; k++) begin : g_y
     assign q4_y[k] = WW'(acc[k] >>> 13);

@@ -49,20 +49,25 @@ module uvtx_recon
   logic [7:0]  beat_count;
   logic [7:0]  beat_now;
   logic [7:0]  last_beat;
+  logic        count_last;
   logic        is_last;
 
-  // A plane-candidate has at least four beats, so its first beat is never its last and the
-  // last-beat compare can use the held context, off the path of in_first.
+  // A plane-candidate has at least four beats, so its first beat is never its last. The
+  // compare of the count with the last beat is registered a cycle ahead, because beat_last
+  // runs on into the output unit's block queue.
   assign ctx_now = in_first ? in_ctx : ctx_q;
   assign beat_now = in_first ? 8'd0 : beat_count;
-  assign last_beat = 8'((10'd4 << (3'(ctx_q.log2w) + 3'(ctx_q.log2h))) - 10'd1);
-  assign is_last = ~in_first & (beat_count == last_beat);
+  assign last_beat = 8'((10'd4 << (3'(ctx_now.log2w) + 3'(ctx_now.log2h))) - 10'd1);
+  assign is_last = ~in_first & count_last;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       beat_count <= '0;
-    else if (in_valid)
+      count_last <= 1'b0;
+    end else if (in_valid) begin
       beat_count <= beat_now + 8'd1;
+      count_last <= beat_now + 8'd1 == last_beat;
+    end
   end
 
   always_ff @(posedge clk) begin
