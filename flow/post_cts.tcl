@@ -319,12 +319,13 @@ set ::trunk_nets {}
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
 # sample of each branch's registers is measured, and every faster branch gets more of the chain buffers
 # after its root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
-# adds less (eight on the SRAM branch added 126 ps in run 15), so a second pass measures again and uses the
-# delay that each branch's own buffers gave.
+# adds less (eight on the SRAM branch added 126 ps in run 15), so later passes measure again and use the
+# delay that each branch's own buffers gave. That measure is not taken below 16 ps a buffer: one buffer on the
+# inverse column branch gave 7 ps, and the four that an 8 ps step then added gave 82 ps (run 16b).
 # Each pass measures with the trunk rule in place, since the rule lowers the resistance of the longest clock
 # nets. Without it the balance read the SRAM branch of run 15b 62 ps later than the routed widths give (run 16).
-set counts {}
-foreach pass {1 2} {
+set totals {}
+foreach pass {1 2 3} {
   trunk_rule on
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -335,16 +336,19 @@ foreach pass {1 2} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   dict for {name mean} $means {
     set step 24e-12
-    if {$pass == 2 && [dict get $counts $name] > 0} {
-      set step [expr {max(8e-12, ($mean - [dict get $first_means $name]) / [dict get $counts $name])}]
+    if {$pass > 1 && [dict get $totals $name] > 0} {
+      set step [expr {max(16e-12, ($mean - [dict get $start_means $name]) / [dict get $totals $name])}]
     }
     set count [expr {round(($latest - $mean) / $step)}]
     insert_delay [$block findInst $name] $count
-    dict set counts $name $count
+    if {$pass == 1} {
+      dict set start_means $name $mean
+      dict set totals $name 0
+    }
+    dict incr totals $name $count
     utl::info FLW 957 "pass $pass, $name: branch mean [format %.0f [expr {$mean * 1e12}]] ps at SS,\
       $count more delay buffers of [format %.0f [expr {$step * 1e12}]] ps"
   }
-  set first_means $means
 }
 
 # port budgets count from the mean register clock arrival, which is known only now.
