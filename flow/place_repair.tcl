@@ -9,5 +9,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # constraints leave it free so that repair buffers its net, so its paths are taken out here, as after the tree.
 set_false_path -from [get_ports scan_en]
 
+# port buffers beside their pins
+# A port has no slew limit, so repair_design left the wire from a port buffer to its pin unbuffered
+# wherever placement put the buffer beside its register (67 fF and 992 ps of slew at level_data[83] in
+# run 16). With the buffer at its pin, the long wire lies between two cells, where repair_design sees it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
+# The detailed placement step sets no dont-use list of its own, and the setup repair of run 16 put 239
+# cells of the flow's list into the design. The list is set here for both repairs.
 estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
