@@ -324,6 +324,8 @@ module uvtx_kernel_lane
   logic [1:0][1:0][WW+1:0]      bfy_y;
   logic [1:0][1:0][1:0]         bfy_ones;
 
+  // the correction bits follow the control alone, and without the keep synthesis merges the lanes' copies
+  (* keep *)
   always_ff @(posedge clk) begin
     logic signed [WW-1:0] fetched_x;
     logic signed [WW-1:0] fetched_y;
