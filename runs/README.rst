@@ -258,3 +258,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - not reached
      - +1.5% in hold repair; SLVT 2.05%
      - 16_floor_and_repair.rst
+   * - 17, registered lane selects and port buffers at their pins
+     - fe32bc3 RTL, flow of e02e100
+     - detailed placement
+     - -104.4 (15 endpoints below -47 ps)
+     - -12.7
+     - 12.5 at SS, -4.9 at FF (ideal clocks)
+     -
+     -
+     - +0.1% in repair; SLVT 0.6%; 552,920 cells after synthesis
+     - 17_lane_selects.rst
