@@ -136,3 +136,19 @@ global placement). Timing at TT and the shift mode were not read.
 
 The layout picture of the README (``runs/layout_placed.png``) is this run's placed database, written by
 ``scripts/layout_image.tcl``.
+
+Run 17b: clock tree
+===================
+
+The tree step of the flow of 9048c80 (three balance passes, a floor of 16 ps a buffer) ran on the run 17
+placement. The balance passes left the register branch means at SS between 897.7 and 916.1 ps (``make
+clock-report``), 18 ps apart, against 802 to 867 ps in run 16b, and the eight SRAM clock pins at 906.7 to 908.5
+ps, 7 to 9 ps after the free registers. The insertion delay rose by about 90 ps, because the slowest branch of
+the first pass, the free branch at 892 ps, set the target of the others.
+
+Setup repair after the tree ended at -509.6 ps and 343 ns of endpoint TNS on 9,102 endpoints, stuck on the enable
+of the output unit's register clock gate (``u_out/_3234_/ENA``). That enable is formed from the ``level_ready``
+input, whose budget counts from the mean register clock arrival, while the gate's clock arrives early in its
+branch, and the input crosses 250 um from its pin. Hold repair put in 17,782 buffers and left -243.9 ps at a scan
+input of the cost unit's result FIFO. These figures use placement parasitics. Scan, reset, SLVT and idle power
+checks were not run on this database.

@@ -268,3 +268,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      - +0.1% in repair; SLVT 0.6%; 552,920 cells after synthesis
      - 17_lane_selects.rst
+   * - 17b, tree step with three balance passes
+     - fe32bc3 RTL, flow of e02e100 with the tree hook of 9048c80
+     - clock tree and repair
+     - -509.6 after the tree and repair (placement parasitics)
+     - -343 (endpoint TNS)
+     - -243.9 after 17,782 hold buffers (scan input)
+     - not read
+     - not reached
+     - +1.4% in hold repair; branch means 897.7 to 916.1 ps at SS
+     - 17_lane_selects.rst
