@@ -278,3 +278,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - not reached
      - +1.4% in hold repair; branch means 897.7 to 916.1 ps at SS
      - 17_lane_selects.rst
+   * - 18, output unit fenced beside the level pins (trial, not adopted)
+     - fe32bc3 RTL, flow of e02e100 with a fence hook
+     - detailed placement
+     - -151.2 (127 endpoints below -47 ps, none at the output unit)
+     - -33.2
+     - not read
+     -
+     -
+     - SLVT 0.7%
+     - 18_output_fence.rst
