@@ -15,16 +15,19 @@ module uvtx_desc_in (
   logic        push;
   logic        pop;
   logic        full_q;
-  logic [95:0] spare_q;
+  logic        head_q;
+  logic [1:0]  slot_free;
+  logic [1:0][95:0] slot_q;
 
   assign push = desc_valid & desc_ready;
   assign pop  = out_valid & out_ready;
 
-  // entry 0 drives the output, entry 1 catches a word while the output stalls
+  // out_valid and full_q count the words held, head_q points at the older one
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       full_q    <= 1'b0;
+      head_q    <= 1'b0;
     end else begin
       case ({push, pop})
         2'b10: begin
@@ -37,20 +40,24 @@ module uvtx_desc_in (
         end
         default: ;
       endcase
+      if (pop)
+        head_q <= ~head_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && out_valid && !pop)
-      spare_q <= desc_data;
-  end
+  // A free slot takes the port's data at every edge, so that the slot enables follow the held
+  // words alone and neither the port nor the downstream accept reaches the 96-bit registers.
+  assign slot_free[0] = head_q ? ~full_q : ~out_valid;
+  assign slot_free[1] = head_q ? ~out_valid : ~full_q;
 
   always_ff @(posedge clk) begin
-    if (pop)
-      out_data <= full_q ? spare_q : desc_data;
-    else if (push && !out_valid)
-      out_data <= desc_data;
+    for (int i = 0; i < 2; i++) begin
+      if (slot_free[i])
+        slot_q[i] <= desc_data;
+    end
   end
+
+  assign out_data = slot_q[head_q];
 
   // Ready falls on the edge after hold is set, and stays low while both entries are taken. The
   // synchronizer output clears it one edge ahead of the unit copy, so no descriptor is taken at the
