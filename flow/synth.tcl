@@ -28,6 +28,15 @@ if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 
+# Registers that a port handshake loads in the same cycle keep a hold mux. A gate's clock arrives early in
+# its branch while the port budget counts from the mean register arrival, so such an enable had no room
+# at the gate after the tree (run 17b, -509.6 ps at the output register's gate).
+set port_loaded {uvtx_out*/level_data* uvtx_out*/level_end* uvtx_out*/cost_data*}
+foreach pattern $port_loaded {
+  select -assert-min 1 $pattern {t:$_DFFE_*} %i
+}
+dffunmap -ce-only {*}$port_loaded
+
 # enabled registers get an integrated clock gate in place of a hold mux. Its SE is left open here and
 # joined to scan_en with the scan flops after the floorplan, because kept modules have no scan_en port.
 clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
