@@ -58,6 +58,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/fences.tcl
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/stitch.tcl
