@@ -150,6 +150,11 @@ gate is therefore at the same depth and at about the same wire length from the p
 included, then get delay buffers until the mean clock arrival below each matches the latest branch mean at SS.
 Every net of the tree that drives only buffers and gates is routed at double width and spacing.
 
+Synthesis puts a clock gate on every group of four or more registers that share an enable, except the level and
+RD result output registers, which keep a hold mux. Their enables come from ``level_ready`` and ``cost_ready`` in
+the same cycle, and a gate's clock arrives early in its branch while the port budget counts from the mean register
+arrival, so a gated output register would leave the port less than its budget.
+
 .. list-table:: Clock-domain crossings
    :header-rows: 1
    :widths: 30 16 54
@@ -207,7 +212,7 @@ Data flow and units
      - Job
    * - Descriptor intake
      - ``uvtx_desc_in``
-     - skid buffer and field decode
+     - two-slot buffer whose free slots take the port's word at every edge, and field decode
    * - Derivation
      - ``uvtx_derive``
      - chroma transform size, transform block split, candidate types
@@ -1317,6 +1322,11 @@ so the western SRAM of each pair is mirrored to face east. Neighbouring pairs st
 The engines sit in the band south of the row in pipeline order, from the intake and residual write side at the west,
 through the forward passes, quantizer and rate under the transposes, to the inverse passes, reconstruction, cost and
 output at the east. The configuration registers sit beside the rate unit and the AHB slave at the south.
+
+The output unit is fenced into an exclusive region at the east edge, 24 um wide, whose top row is the top of the
+pin band where the level pins stand. It holds three times the unit's cell area with scan flops. Without the fence,
+wirelength-driven placement put the unit 250 um from its pins and ``level_ready`` missed its 443 ps by 104 ps
+(run 17).
 
 .. list-table:: Power grid (each net at the pitch given)
    :header-rows: 1
