@@ -465,8 +465,10 @@ output buffers run on the free clock. The cost unit takes rate and SSE values on
 ``adv`` is high, and its result FIFO is read on the free clock, so results held for a stalled output can always
 be released. ``adv`` also gives the idle power, since it is low whenever nothing is in flight.
 
-``adv`` is a register. The scheduler forms its next value from registered state only (the output buffers'
-occupancy, the cost unit's full flag, the in-flight count and the head block record), and every unit that uses it
+``adv`` is a register. Its next value is formed from registered state only. The scheduler gives the term that
+asks to advance (the in-flight count and the head block record), and the top joins it with the full flags of the
+level/recon buffer and the cost unit, so that those flags do not cross the die to the scheduler at the west edge
+and back to the units. Every unit that uses it
 (scheduler, plane buffer, both transposes, cost, output and the root clock gates) keeps its own copy of that
 register, so no unit sees a combinational enable from another. Because the decision is one cycle old, ``adv`` stays
 high for one idle cycle after the last PC has left and rises one cycle after a new block record arrives. Neither

@@ -250,9 +250,14 @@ module otisco_uvtx
   logic                         resid_holding;
   logic                         sched_idle;
 
+  // advance enable of every unit, one cycle ahead
+  logic  adv_want;
+
+  assign adv_next = adv_want & ~level_full & ~cost_full;
+
   uvtx_sched u_sched (
     .clk(clk), .rst(rst_sched),
-    .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next),
+    .adv_want(adv_want), .adv_next(adv_next),
     .blk_valid(blk_valid), .blk(blk), .blk_ready(blk_ready), .blk_take(blk_take),
     .wr_rec_room(wr_rec_room), .cost_blk_ready(cost_blk_ready), .out_blk_room(out_blk_room),
     .tx_written(tx_written), .free_due(free_due), .free_sram(free_sram), .free_words(free_words),

@@ -5,9 +5,8 @@ module uvtx_sched
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         level_full,
-  input  logic         cost_full,
-  output logic         adv_next,
+  output logic         adv_want,
+  input  logic         adv_next,
 
   input  logic         blk_valid,
   input  blk_t         blk,
@@ -676,7 +675,9 @@ module uvtx_sched
   // The enable is registered here and in each unit that uses it. It is decided from the state
   // a cycle earlier, so it may run one idle cycle after the last plane-candidate and rise one
   // cycle after a new block arrives, and the output buffers hold the beat that is then in flight.
-  assign adv_next = ~level_full & ~cost_full & (flight_nz | (head_valid & ~head.not_eval));
+  // The full flags of the output buffers join it at the top, so that they do not cross the die
+  // to the scheduler and back to the units.
+  assign adv_want = flight_nz | (head_valid & ~head.not_eval);
 
   always_ff @(posedge clk) begin
     if (rst)
