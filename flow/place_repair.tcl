@@ -37,3 +37,44 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Setup repair can leave a chain of single-load rebuffer cells on a loop it could not mend: 32 of them in
+# series on the output buffer's spare count set the worst slack of run 19 (-127.8 ps, +145.1 ps without them).
+# Such chains of four or more are removed and the repair runs again. remove_buffers is given the names,
+# since with no names it strips every buffer.
+proc next_rebuffer {inst} {
+  set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set next [[lindex $loads 0] getInst]
+  return [expr {[string match *rebuffer* [$next getName]] ? $next : "NULL"}]
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]
+      && [next_rebuffer [$driver getInst]] eq $inst} {
+    continue
+  }
+  set chain [list [$inst getName]]
+  for {set next [next_rebuffer $inst]} {$next ne "NULL"} {set next [next_rebuffer $next]} {
+    lappend chain [$next getName]
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}$chain
+  }
+}
+utl::info FLW 934 "[llength $chained] rebuffer cells in chains of four or more"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
