@@ -288,3 +288,23 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      - SLVT 0.7%
      - 18_output_fence.rst
+   * - 19, output unit fenced, output registers without clock gates
+     - tree of 365c8e4 (RTL of d6e38aa, flow of 390dd55)
+     - detailed placement
+     - -127.8 (51 endpoints below -47 ps; -75.0 with a 32-cell rebuffer chain removed)
+     - -22.7
+     - 13.0 at SS, -4.9 at FF (ideal clocks)
+     -
+     -
+     - +0.1% in repair; SLVT 0.7%; 548,390 cells after synthesis
+     - 19_fenced_output_unit.rst
+   * - 19b, the run 19 floorplan without the fence (trial)
+     - as run 19, 7 threads, fence hook left out
+     - detailed placement
+     - -666.8 (``u_out/level_end``)
+     - -747.1
+     - 12.3 at SS, -5.4 at FF (ideal clocks)
+     -
+     -
+     - SLVT 0.2%
+     - 19_fenced_output_unit.rst
