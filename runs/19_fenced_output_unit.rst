@@ -115,6 +115,32 @@ The lane endpoints are those of run 17 at a larger count (46 against 9, worst -6
 repair left 1,310 endpoints below zero, against 852, and one placement of each does not separate the effect of
 the fence from the variation of the placement.
 
+Run 19c: the chain removal on the placed database
+=================================================
+
+The chain search and the second repair of ae745bc were run on the run 19 placed database in a session of their
+own (4 threads, the flow's dont-use list and ``scan_en`` false path), followed by ``detailed_placement``. They
+found and removed the 32 cells, and the repair took the worst slack from -75.0 to -32.5 ps with one endpoint below
+zero::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -75.019 |   -42659.3 |   -22486.4 |   1262 | u_cost/adv$_SDFF_PP0_/D
+    final |       9 |     565 |      109 |      0 |    35 |    +0.0% |  -32.494 |   -22055.0 |      -32.5 |      1 | u_cost/adv$_SDFF_PP0_/D
+
+After legalization the WNS was -79.2 ps and the TNS -0.33 ns, with one endpoint below -47 ps, the cost unit's
+advance register through the scheduler. The next are two other advance registers (-42.8 and -39.6 ps), and
+every lane endpoint is above -11 ps::
+
+    u_cost/adv$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  892.0  971.1  -79.2 (VIOLATED)
+    u_out/adv$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  891.8  934.7  -42.8 (VIOLATED)
+    adv$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  892.0  931.7  -39.6 (VIOLATED)
+    u_inv_transpose/adv$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  892.2  903.4  -11.1 (VIOLATED)
+    u_inv_col/g_lane[3].u_lane.rot_y[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  869.4  879.4  -10.0 (VIOLATED)
+
+This database is a trial on a legalized placement, not the flow's result, since the flow runs the repair before
+legalization. It shows that the lane endpoints of run 19 were left by the repair stopping on the chain, and that
+what remains is the advance enable that 935c322 reshapes. Run 20 takes main (5e6ee8b) through placement with
+both changes.
+
 Not run
 =======
 

@@ -308,3 +308,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      - SLVT 0.2%
      - 19_fenced_output_unit.rst
+   * - 19c, rebuffer chain removed and repaired again on the run 19 placed database (trial)
+     - run 19 database, chain search and repair of ae745bc
+     - detailed placement
+     - -79.2 (one endpoint below -47 ps, the cost unit's advance register)
+     - -0.33
+     - not read
+     -
+     -
+     - +0.0% in repair
+     - 19_fenced_output_unit.rst
