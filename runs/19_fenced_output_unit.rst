@@ -141,10 +141,52 @@ legalization. It shows that the lane endpoints of run 19 were left by the repair
 what remains is the advance enable that 935c322 reshapes. Run 20 takes main (5e6ee8b) through placement with
 both changes.
 
+Run 19d: clock tree
+===================
+
+The tree step of the committed flow ran on the run 19 placement (``make cts``, 8 threads, 101 minutes). The
+clock report (``4_clock_report.txt``, placement parasitics) gives register branch means at SS of 848.2 to 872.4 ps
+(24 ps apart, against 18 ps in run 17b), skew inside the free branch of 167.8 ps (265.2 ps in run 17b) and at most
+178.0 ps inside a gated branch (inverse row pass). The eight SRAM clock pins arrive at 859.6 to 861.2 ps, 6 to 8 ps
+after the free registers.
+
+The output register's clock gate is gone, and with it the run 17b worst path. Setup repair after the tree (the
+worst 2% of the endpoints, as in earlier runs) now stops at a root clock gate's enable::
+
+    final |      13 |    1757 |       72 |      4 |    19 |    +0.0% | -431.671 |  -204064.2 |  -381911.6 |   9667 | u_cg_recon/u_icg/ENA
+
+The root gates stand beside the clock pin, so their clock arrives at the start of the tree, while the register
+that forms their enable is clocked at the full latency of about 850 ps. Hold repair put in 16,368 buffers (1.3%
+of the area) and left -187.2 ps at a scan input of the inverse transpose (``rd_first1``), against -243.9 ps after
+17,782 buffers in run 17b.
+
+.. list-table:: After the tree and repair, SS, ``func``, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run 17b
+     - Run 19d
+   * - setup WNS, endpoint TNS
+     - -509.6 ps, -343 ns
+     - -431.7 ps, -382 ns
+   * - worst setup endpoint
+     - output register's clock gate
+     - root clock gate of the reconstruction unit
+   * - hold WNS, hold buffers
+     - -243.9 ps, 17,782
+     - -187.2 ps, 16,368
+   * - register branch means, free branch skew
+     - 897.7 to 916.1 ps, 265.2 ps
+     - 848.2 to 872.4 ps, 167.8 ps
+
+The root gates' enable needs one more register stage clocked near the root, fed a cycle earlier, which changes
+where the advance decision is made. That has not been designed.
+
 Not run
 =======
 
-The floorplan check and ``signoff run --early`` were run on the global placement only. Timing at TT and in the
+The floorplan check and ``signoff run --early`` were run on the global placement only. Scan, reset, SLVT and
+idle power checks were not run on the run 19d tree database. Timing at TT and in the
 shift mode were not read. The layout picture of the README (``runs/layout_placed.png``) is this run's placed
 database, written by ``scripts/layout_image.tcl``; the fence is the outlined box at the east edge below the
 SRAM row.

@@ -318,3 +318,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      - +0.0% in repair
      - 19_fenced_output_unit.rst
+   * - 19d, tree step on the run 19 placement
+     - tree of 365c8e4, flow of 390dd55
+     - clock tree and repair
+     - -431.7 after the tree and repair (placement parasitics)
+     - -382 (endpoint TNS)
+     - -187.2 after 16,368 hold buffers (scan input)
+     - not read
+     - not reached
+     - +1.3% in hold repair; branch means 848.2 to 872.4 ps at SS
+     - 19_fenced_output_unit.rst
