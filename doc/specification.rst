@@ -80,8 +80,8 @@ port, and they still rise no earlier than the fourth edge after ``rst_n`` is fir
 registers take the synchronizer output directly.
 
 The reset forces on the clock gates of every register that has a reset, so that registers behind a closed gate
-still see it. This covers the root gate of each engine (enable ``adv | rst``, with the gates' own copy, which
-equals the copy of the engine behind the gate at every edge) and the gates of the control registers. The gates of
+still see it. This covers the root gate of each engine (enable ``adv | rst``, from one register of the gates' own
+that takes the next ``adv`` or the synchronized reset and equals the engine's copies at every edge) and the gates of the control registers. The gates of
 registers without a reset stay as their function sets them, which keeps them closed in reset: the rate tables,
 whose gates open only for a table write, and the held AHB address and data, whose gates open only to capture a
 transfer. The SRAM gates open only for an access, and no access is made in reset. A gate forced open over a table
@@ -470,7 +470,9 @@ asks to advance (the in-flight count and the head block record), and the top joi
 level/recon buffer and the cost unit, so that those flags do not cross the die to the scheduler at the west edge
 and back to the units. Every unit that uses it
 (scheduler, plane buffer, both transposes, cost, output and the root clock gates) keeps its own copy of that
-register, so no unit sees a combinational enable from another. Because the decision is one cycle old, ``adv`` stays
+register, so no unit sees a combinational enable from another. The root gates' copy already includes the
+reset term, so the gates' enable pins see the output of that register alone. Their clock arrives early in the
+tree and the register's late, which leaves that path little more than the register's clock-to-output. Because the decision is one cycle old, ``adv`` stays
 high for one idle cycle after the last PC has left and rises one cycle after a new block record arrives. Neither
 changes a latency, since a PC cannot issue before its words are written.
 

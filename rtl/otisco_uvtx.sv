@@ -60,7 +60,6 @@ module otisco_uvtx
   logic  rst_cost;
   logic  rst_out;
   logic  adv_next;
-  logic  adv;
   logic  adv_en;
   logic  clk_resid;
   logic  clk_fwd_col;
@@ -147,15 +146,10 @@ module otisco_uvtx
   always_ff @(posedge clk)
     rst_out <= rst_sync;
 
-  // the root gates take their own registered copy of the enable
-  always_ff @(posedge clk) begin
-    if (rst_gate)
-      adv <= 1'b0;
-    else
-      adv <= adv_next;
-  end
-
-  assign adv_en = adv | rst_gate;
+  // The root gates take the next cycle's adv, forced on by the reset, from one register of their own.
+  // Their clock arrives early in the tree while this register's arrives late, so no gate may follow it.
+  always_ff @(posedge clk)
+    adv_en <= rst_sync | (~rst_gate & adv_next);
 
   uvtx_clock_gate u_cg_resid (.clk(clk), .en(adv_en), .test_en(scan_en), .gclk(clk_resid));
   uvtx_clock_gate u_cg_fwd_col (.clk(clk), .en(adv_en), .test_en(scan_en), .gclk(clk_fwd_col));
