@@ -148,6 +148,10 @@ root buffer beside the pin, a buffer chain north to a trunk buffer at the middle
 each half of the row and one tap buffer in the channel of each SRAM pair, which drives the two gates there. Every
 gate is therefore at the same depth and at about the same wire length from the pin. The branch roots, this one
 included, then get delay buffers until the mean clock arrival below each matches the latest branch mean at SS.
+On an engine's branch these buffers stand between the pin and the root gate, and only the repeaters that the
+gate's wire to its tree needs (one for each 60 um) follow the gate. The gate's enable register sits on the free
+branch at the full latency, so every buffer ahead of the gate adds to the time that the enable has to reach it.
+That register and any inverter after it are placed between the two rows of root gates before the tree is built.
 Every net of the tree that drives only buffers and gates is routed at double width and spacing.
 
 Synthesis puts a clock gate on every group of four or more registers that share an enable, except the level and
@@ -1431,7 +1435,10 @@ a four-state reset simulation in Icarus in which no control output (``desc_ready
 ratio and the utilization. The scan chains are 16, with chain 15 holding the ``hclk`` flops and chains 0 to 14
 sharing the ``clk`` flops evenly. They are stitched by location after the first global placement, and stitched
 again by clock leaf once the tree is built, before timing repair: the flops of one leaf follow each other, so
-that the shift paths between flops on different leaves, which need hold buffers, are few.
+that the shift paths between flops on different leaves, which need hold buffers, are few. The leaves are taken in
+the tree's own order, depth first from the ``clk`` pin with the later children of each clock net first, so that
+neighbouring leaves share as much of the tree as they can and a shift path between them runs from a later clock
+to an earlier one.
 
 Measured figures
 ================

@@ -47,6 +47,40 @@ proc insert_delay {root count} {
   }
 }
 
+# BUFx12 chain between a root clock gate and the net that clocks it, beside the gate
+proc insert_delay_ahead {gate count} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set input [$gate findITerm CLK]
+  set branch [regsub {^u_cg_} [lindex [split [$gate getName] /] 0] {}]
+  set location [$gate getLocation]
+  set index 0
+  for {set step 1} {$step <= $count} {incr step} {
+    while {[$block findInst clkahead_${branch}_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $cell clkahead_${branch}_$index]
+    set link [odb::dbNet_create $block clkaheadnet_${branch}_$index]
+    $link setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set net [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $input connect $link
+  }
+}
+
+# a delay for a branch root: ahead of an engine's root gate, after any other root
+proc add_delay {root count} {
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    insert_delay_ahead $root $count
+  } else {
+    insert_delay $root $count
+  }
+}
+
 # mean late arrival at the slow corner over a sample of the registers, or the SRAM clock pins, below a branch root
 proc branch_mean {root} {
   set pins {}
@@ -92,8 +126,11 @@ proc branch_mean {root} {
 # branch roots on the pin
 # The tree builder balances every branch from the clk pin, so it puts chains of delay buffers between the pin
 # and the root gates of the faster engines. Each root gate and the free-running branch buffer go back on the
-# pin's own net, the buffers above them are removed, and each root gets as many buffers of the same cell after
-# its output instead. The gate then switches first, and its branch keeps the latency the builder gave it.
+# pin's own net, the buffers above them are removed, and each root gets as many buffers of the same cell
+# instead. Behind a root gate only the repeaters that its wire to its tree needs go after the gate, one for
+# every 60 um, and the rest stand ahead of it. The gate's enable comes from a register on the free tree at the
+# full latency, and in run 19d, with every buffer after the gates, the gates' clock arrived 850 ps before that
+# register's and the enable missed by 431.7 ps. Each buffer ahead of a gate moves its clock about 25 ps later.
 set clk_net [$block findNet clk]
 set branch_roots [lmap inst [$block getInsts] {
   expr {[string match {u_cg_*/u_icg} [$inst getName]] || [$inst getName] eq "clkbuf_free" ? $inst : [continue]}
@@ -140,14 +177,28 @@ dict for {name buffer} $top_buffers {
   }
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set added 0
+set ahead 0
 foreach root $branch_roots {
   $root setPlacementStatus PLACED
-  insert_delay $root [dict get $delays [$root getName]]
-  incr added [dict get $delays [$root getName]]
+  set count [dict get $delays [$root getName]]
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    lassign [centre $root] x y
+    set loads [[[$root getFirstOutput] getNet] getTermBBox]
+    set span [expr {(abs([$loads xCenter] - $x) + abs([$loads yCenter] - $y)) / double($dbu)}]
+    set repeaters [expr {min($count, int($span / 60.0))}]
+    insert_delay $root $repeaters
+    insert_delay_ahead $root [expr {$count - $repeaters}]
+    incr added $repeaters
+    incr ahead [expr {$count - $repeaters}]
+  } else {
+    insert_delay $root $count
+    incr added $count
+  }
 }
 utl::info FLW 956 "[dict size $top_buffers] buffers above the branch roots removed,\
-  $added delay buffers put after them"
+  $added delay buffers put after them and $ahead ahead of the root gates"
 
 # SRAM clock branch
 # The eight SRAM access gates get a branch of their own from the clk pin: a root buffer beside the pin, a chain
@@ -156,7 +207,6 @@ utl::info FLW 956 "[dict size $top_buffers] buffers above the branch roots remov
 # nearly the same wire length from the pin, and the branch balance below brings the mean of the eight SRAM
 # clock pins to the registers' mean. Hanging the gates on leaves of the free tree missed three times
 # (runs 14a to 14c): the leaves near the row are few, and the nearest one put four gates on one net.
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -297,7 +347,7 @@ proc trunk_rule {state} {
         set inst [$iterm getInst]
         if {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
           set output [[$inst getFirstOutput] getNet]
-          set step [expr {[string match clkdelay_* [$inst getName]] ? 0 : 1}]
+          set step [expr {[string match clkdelay_* [$inst getName]] || [string match clkahead_* [$inst getName]] ? 0 : 1}]
           if {$output ne "NULL" && $depth + $step <= 3} {
             lappend pending [list $output [expr {$depth + $step}]]
           }
@@ -317,8 +367,8 @@ set ::trunk_nets {}
 
 # branch balance
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
-# sample of each branch's registers is measured, and every faster branch gets more of the chain buffers
-# after its root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
+# sample of each branch's registers is measured, and every faster branch gets more chain buffers, ahead of
+# an engine's root gate and after any other root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
 # adds less (eight on the SRAM branch added 126 ps in run 15), so later passes measure again and use the
 # delay that each branch's own buffers gave. That measure is not taken below 16 ps a buffer: one buffer on the
 # inverse column branch gave 7 ps, and the four that an 8 ps step then added gave 82 ps (run 16b).
@@ -340,7 +390,7 @@ foreach pass {1 2 3} {
       set step [expr {max(16e-12, ($mean - [dict get $start_means $name]) / [dict get $totals $name])}]
     }
     set count [expr {round(($latest - $mean) / $step)}]
-    insert_delay [$block findInst $name] $count
+    add_delay [$block findInst $name] $count
     if {$pass == 1} {
       dict set start_means $name $mean
       dict set totals $name 0

@@ -65,6 +65,60 @@ foreach gate $root_gates {
 }
 utl::info FLW 941 "[llength $root_gates] root clock gates placed at the clk pin as [$strong_gate getName]"
 
+# root gate enable
+# The enable register is clocked at the full latency and the gates near the start of the tree, so its path to
+# the gates has little more than the register's clock-to-output. Placement buffers that path for gates spread
+# over the die, so its buffers are removed, and the register and any inverter after it go in the row between
+# the two rows of gates.
+proc enable_cone {root_gates} {
+  set buffers {}
+  set cells {}
+  foreach gate $root_gates {
+    set net [[$gate findITerm ENA] getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        utl::error FLW 939 "root gate enable net [$net getName] has no driver"
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match BUF* $master]} {
+        dict set buffers [$driver getName] 1
+      } else {
+        dict set cells [$driver getName] $driver
+        if {![string match INV* $master]} {
+          break
+        }
+      }
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [list [dict keys $buffers] [dict values $cells]]
+}
+
+lassign [enable_cone $root_gates] enable_buffers enable_cells
+set removed [llength $enable_buffers]
+if {$removed} {
+  remove_buffers {*}$enable_buffers
+}
+lassign [enable_cone $root_gates] enable_buffers enable_cells
+if {[llength $enable_buffers]} {
+  utl::error FLW 938 "buffers left on the root gate enable: $enable_buffers"
+}
+set offset [expr {-[llength $enable_cells] / 2}]
+foreach cell $enable_cells {
+  place_at_pin $cell [expr {$centre + $offset * $pitch}] [expr {$bottom + $row_height}]
+  $cell setPlacementStatus PLACED
+  incr offset
+}
+utl::info FLW 937 "root gate enable: $removed buffers removed,\
+  [join [lmap cell $enable_cells {$cell getName}] {, }] placed between the gates"
+
 # SRAM clocks
 # The tree builder would put each SRAM access gate on its macro tree with every other clock gate on clk,
 # apart from the registers that talk to the SRAM. The macro pins and their gates leave the clock net here,
