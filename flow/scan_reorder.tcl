@@ -2,12 +2,16 @@
 # flow/stitch.tcl orders each chain by location after the first global placement, before any clock net exists,
 # so neighbours in a chain often hang on different leaves of the tree. In run 12 the shift paths between them
 # made most of the 40,374 hold endpoints after the tree, and 26,600 of its 47,202 hold buffers stood on them.
-# Here the chains are stitched again by leaf. Each keeps its ports and its domain: chain 15 keeps the hclk
-# flops, and the clk flops are dealt to chains 0 to 14 again, whole leaves at a time in order of their centre
-# from west to east, with a leaf split only where a chain is full, so the chains stay even. Inside a chain the
-# flops of one leaf follow each other, and the leaves follow a serpentine (north through the west half, south
-# through the east half, as in stitch.tcl), so that both ends stay near the scan pins on the south edge. A
-# synchronizer's second stage still follows its first.
+# Here the chains are stitched again by leaf. Each keeps its ports and its domain. The clk flops are dealt to
+# chains 0 to 14 whole leaves at a time, with a leaf split only where a chain is full, so the chains stay even,
+# and the leaves are taken depth first down the tree from the clk pin, the children of each clock net latest
+# first by the clock arrival at their flops. Neighbouring leaves then share the deepest part of the tree that
+# they can, so a shift path between them sees little on-chip variation, and where their arrivals differ it runs
+# from the later clock to the earlier one. In run 19d, with the leaves in order of their centre, shift paths
+# joined branches whose clocks arrived up to 274 ps apart, and the worst hold endpoint after repair (-187 ps)
+# was one of them. Chain 15 keeps the hclk flops, with its leaves on a serpentine by their centre (north through
+# the west half, south through the east half, as in stitch.tcl). A synchronizer's second stage still follows
+# its first.
 # Sourced by flow/post_cts.tcl before repair; ORFS sources hooks inside a procedure, so procedures take all they
 # use as arguments and the shared state is global.
 set block [ord::get_db_block]
@@ -174,6 +178,56 @@ proc reorder_chain {units} {
   return $order
 }
 
+# latest clock arrival at SS at a flop's clock pin
+proc reorder_arrival {flop} {
+  set pin [get_pins -quiet "[$flop getName]/CLK"]
+  if {[llength $pin] != 1} {
+    utl::error FLW 967 "no clock pin found for [$flop getName]"
+  }
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "*(clock prop)*" [$path tag]] && [lindex [split [$path tag]] 1] eq "slow" && \
+        ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    utl::error FLW 967 "no clock arrival at [$flop getName]/CLK"
+  }
+  return $latest
+}
+
+# the leaves below a clock net depth first, children latest first, as {arrival leaves}
+proc reorder_tree {net} {
+  set items {}
+  set sink NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend items [reorder_tree [$output getNet]]
+      }
+    } elseif {$sink eq "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set sink $inst
+    }
+  }
+  if {$sink ne "NULL"} {
+    lappend items [list [reorder_arrival $sink] [list [$net getName]]]
+  }
+  if {[llength $items] == 0} {
+    return [list 0 {}]
+  }
+  set items [lsort -real -decreasing -index 0 $items]
+  return [list [lindex $items 0 0] [concat {*}[lmap item $items {lindex $item 1}]]]
+}
+
 proc reorder_leaf_changes {flops} {
   set changes 0
   for {set k 1} {$k < [llength $flops]} {incr k} {
@@ -226,36 +280,35 @@ for {set index 0} {$index < 16} {incr index} {
   incr ::reorder_hops_before [reorder_leaf_changes $chain]
 }
 
-# clk flops dealt to chains 0 to 14 by leaf, west to east
+# clk flops dealt to chains 0 to 14 by leaf in tree order, each leaf's flops south to north
 set clk_units [reorder_units [concat {*}[lrange $chains 0 14]]]
 set total [llength [concat {*}[lrange $chains 0 14]]]
 set leaves {}
 foreach unit $clk_units {
   dict lappend leaves [lindex $unit 0] $unit
 }
-set leaf_order {}
-dict for {leaf members} $leaves {
-  set xs 0
-  foreach unit $members {
-    incr xs [lindex $unit 1]
-  }
-  lappend leaf_order [list $leaf [expr {$xs / [llength $members]}]]
-}
-set dealt [lrepeat 15 {}]
+# the path iterator reads arrivals as they stand, so timing is brought up to date first
+sta::worst_slack_cmd max
+set tree_leaves [lindex [reorder_tree [$block findNet clk]] 1]
+set orders [lrepeat 15 {}]
 set chain 0
 set filled 0
-foreach entry [lsort -integer -index 1 $leaf_order] {
-  foreach unit [lsort -integer -index 1 [dict get $leaves [lindex $entry 0]]] {
+set dealt_leaves 0
+foreach leaf $tree_leaves {
+  if {![dict exists $leaves $leaf]} {
+    continue
+  }
+  incr dealt_leaves
+  foreach unit [lsort -integer -index 2 [dict get $leaves $leaf]] {
     while {$chain < 14 && $filled >= ($chain + 1) * $total / 15} {
       incr chain
     }
-    lset dealt $chain [concat [lindex $dealt $chain] [list $unit]]
+    lset orders $chain [concat [lindex $orders $chain] [lindex $unit 3]]
     incr filled [llength [lindex $unit 3]]
   }
 }
-set orders {}
-foreach units $dealt {
-  lappend orders [reorder_chain $units]
+if {$dealt_leaves != [dict size $leaves]} {
+  utl::error FLW 968 "[expr {[dict size $leaves] - $dealt_leaves}] clock leaves of the clk chains not found below clk"
 }
 lappend orders [reorder_chain [reorder_units [lindex $chains 15]]]
 if {[llength [concat {*}$orders]] != [llength [concat {*}$chains]]} {
