@@ -5,6 +5,7 @@
     "rtl/uvtx_kernel_pkg.sv",
     "rtl/uvtx_pipe_pkg.sv",
     "rtl/otisco_uvtx.sv",
+    "rtl/uvtx_adv_join.sv",
     "rtl/uvtx_ahb.sv",
     "rtl/uvtx_clock_gate.sv",
     "rtl/uvtx_config.sv",

@@ -470,9 +470,10 @@ output buffers run on the free clock. The cost unit takes rate and SSE values on
 be released. ``adv`` also gives the idle power, since it is low whenever nothing is in flight.
 
 ``adv`` is a register. Its next value is formed from registered state only. The scheduler gives the term that
-asks to advance (the in-flight count and the head block record), and the top joins it with the full flags of the
-level/recon buffer and the cost unit, so that those flags do not cross the die to the scheduler at the west edge
-and back to the units. Every unit that uses it
+asks to advance (the in-flight count and the head block record), and each unit that registers ``adv`` joins it
+with the full flags of the level/recon buffer and the cost unit in a join of its own (``uvtx_adv_join``), placed
+beside the unit. No path then crosses the die more than once: the flags reach the scheduler at the west edge, and
+the request reaches the output and cost units at the east edge, but neither comes back. Every unit that uses it
 (scheduler, plane buffer, both transposes, cost, output and the root clock gates) keeps its own copy of that
 register, so no unit sees a combinational enable from another. The root gates' copy already includes the
 reset term, so the gates' enable pins see the output of that register alone. Their clock arrives early in the

@@ -59,7 +59,13 @@ module otisco_uvtx
   logic  rst_recon;
   logic  rst_cost;
   logic  rst_out;
-  logic  adv_next;
+  logic  adv_next_gates;
+  logic  adv_next_sched;
+  logic  adv_next_resid;
+  logic  adv_next_fwd_transpose;
+  logic  adv_next_inv_transpose;
+  logic  adv_next_cost;
+  logic  adv_next_out;
   logic  adv_en;
   logic  clk_resid;
   logic  clk_fwd_col;
@@ -149,7 +155,7 @@ module otisco_uvtx
   // The root gates take the next cycle's adv, forced on by the reset, from one register of their own.
   // Their clock arrives early in the tree while this register's arrives late, so no gate may follow it.
   always_ff @(posedge clk)
-    adv_en <= rst_sync | (~rst_gate & adv_next);
+    adv_en <= rst_sync | (~rst_gate & adv_next_gates);
 
   uvtx_clock_gate u_cg_resid (.clk(clk), .en(adv_en), .test_en(scan_en), .gclk(clk_resid));
   uvtx_clock_gate u_cg_fwd_col (.clk(clk), .en(adv_en), .test_en(scan_en), .gclk(clk_fwd_col));
@@ -245,13 +251,22 @@ module otisco_uvtx
   logic                         sched_idle;
 
   // advance enable of every unit, one cycle ahead
+  // Each unit that registers the enable has its own join of the request and the full flags, placed beside
+  // it. With one join for all, the scheduler's request crossed the die to the join and came back to the
+  // scheduler (-157.4 ps in run 21).
   logic  adv_want;
 
-  assign adv_next = adv_want & ~level_full & ~cost_full;
+  uvtx_adv_join u_join_gates (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_gates));
+  uvtx_adv_join u_join_sched (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_sched));
+  uvtx_adv_join u_join_resid (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_resid));
+  uvtx_adv_join u_join_fwd_transpose (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_fwd_transpose));
+  uvtx_adv_join u_join_inv_transpose (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_inv_transpose));
+  uvtx_adv_join u_join_cost (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_cost));
+  uvtx_adv_join u_join_out (.adv_want(adv_want), .level_full(level_full), .cost_full(cost_full), .adv_next(adv_next_out));
 
   uvtx_sched u_sched (
     .clk(clk), .rst(rst_sched),
-    .adv_want(adv_want), .adv_next(adv_next),
+    .adv_want(adv_want), .adv_next(adv_next_sched),
     .blk_valid(blk_valid), .blk(blk), .blk_ready(blk_ready), .blk_take(blk_take),
     .wr_rec_room(wr_rec_room), .cost_blk_ready(cost_blk_ready), .out_blk_room(out_blk_room),
     .tx_written(tx_written), .free_due(free_due), .free_sram(free_sram), .free_words(free_words),
@@ -260,7 +275,7 @@ module otisco_uvtx
     .col_ctx(col_ctx), .col_early_first(col_early_first), .idle(sched_idle));
 
   uvtx_resid_buf #(.LANES(LANES)) u_resid_buf (
-    .clk(clk), .clk_adv(clk_resid), .rst(rst_resid_buf), .rst_sync(rst_sync), .adv_next(adv_next), .scan_en(scan_en),
+    .clk(clk), .clk_adv(clk_resid), .rst(rst_resid_buf), .rst_sync(rst_sync), .adv_next(adv_next_resid), .scan_en(scan_en),
     .resid_valid(resid_valid), .resid_data(resid_data), .resid_ready(resid_ready),
     .rec_valid(blk_take), .rec_not_eval(blk.not_eval), .rec_log2w(blk.log2w), .rec_log2h(blk.log2h),
     .rec_two_tx_x(blk.two_tx_x), .rec_two_tx_y(blk.two_tx_y), .rec_room(wr_rec_room),
@@ -298,7 +313,7 @@ module otisco_uvtx
     .out_early_vec_valid(fcol_early_vec_valid));
 
   uvtx_transpose #(.LANES(LANES), .INVERSE(1'b0), .W(W_FCOL)) u_fwd_transpose (
-    .clk(clk), .clk_adv(clk_fwd_transpose), .rst(rst_fwd_transpose), .adv_next(adv_next), .scan_en(scan_en),
+    .clk(clk), .clk_adv(clk_fwd_transpose), .rst(rst_fwd_transpose), .adv_next(adv_next_fwd_transpose), .scan_en(scan_en),
     .in_data(fcol_data), .in_side('0), .in_vec(fcol_vec), .in_vec_side('0),
     .in_early_valid(fcol_early_valid), .in_early_first(fcol_early_first), .in_early_ctx(fcol_early_ctx),
     .in_early_vec_valid(fcol_early_vec_valid),
@@ -377,7 +392,7 @@ module otisco_uvtx
     .out_early_vec_valid(irow_early_vec_valid));
 
   uvtx_transpose #(.LANES(LANES), .INVERSE(1'b1), .W(W_IROW)) u_inv_transpose (
-    .clk(clk), .clk_adv(clk_inv_transpose), .rst(rst_inv_transpose), .adv_next(adv_next), .scan_en(scan_en),
+    .clk(clk), .clk_adv(clk_inv_transpose), .rst(rst_inv_transpose), .adv_next(adv_next_inv_transpose), .scan_en(scan_en),
     .in_data(irow_data), .in_side(irow_side), .in_vec(irow_vec), .in_vec_side(irow_vec_side),
     .in_early_valid(irow_early_valid), .in_early_first(irow_early_first), .in_early_ctx(irow_early_ctx),
     .in_early_vec_valid(irow_early_vec_valid),
@@ -422,7 +437,7 @@ module otisco_uvtx
     .sse_valid(sse_valid), .sse_value(sse_value), .sse_ctx(sse_ctx));
 
   uvtx_cost u_cost (
-    .clk(clk), .rst(rst_cost), .test_en(scan_en), .adv_next(adv_next),
+    .clk(clk), .rst(rst_cost), .test_en(scan_en), .adv_next(adv_next_cost),
     .lambda_scale(lambda_scale), .skip_table(skip_table),
     .blk_valid(blk_take), .blk(blk), .blk_ready(cost_blk_ready),
     .rate_valid(rate_valid), .rate_value(rate_value), .rate_nz(rate_nz),
@@ -431,7 +446,7 @@ module otisco_uvtx
     .busy(cost_busy));
 
   uvtx_out #(.LANES(LANES)) u_out (
-    .clk(clk), .rst(rst_out), .rst_sync(rst_sync), .adv_next(adv_next),
+    .clk(clk), .rst(rst_out), .rst_sync(rst_sync), .adv_next(adv_next_out),
     .beat_valid(beat_valid), .beat_level(beat_level), .beat_recon(beat_recon), .beat_cand(beat_cand),
     .beat_plane(beat_plane), .beat_last(beat_last), .beat_tx_index(beat_tx_index),
     .beat_last_tx(beat_last_tx), .level_full(level_full),
