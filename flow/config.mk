@@ -71,7 +71,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(HOOKS)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_final.tcl
 
 # clock tree and repair
 # CTS_ARGS replaces the flow's own tree options, so they are all given here. The tree gets no rule of
