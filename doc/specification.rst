@@ -1439,7 +1439,8 @@ again by clock leaf once the tree is built, before timing repair: the flops of o
 that the shift paths between flops on different leaves, which need hold buffers, are few. The leaves are taken in
 the tree's own order, depth first from the ``clk`` pin with the later children of each clock net first, so that
 neighbouring leaves share as much of the tree as they can and a shift path between them runs from a later clock
-to an earlier one.
+to an earlier one. A chain's scan output moves to its new last flop with only the buffers and inverters that serve
+the port alone, so a chain's polarity may change while every functional load keeps its driver.
 
 Measured figures
 ================

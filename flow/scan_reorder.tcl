@@ -46,38 +46,53 @@ proc reorder_si_loads {net} {
   return $flops
 }
 
-# the net below a flop's QN that reaches a port, through buffers and inverters, and the pin or port on the
-# QN net that leads there; empty when the flop drives no port
+# the pin or port where the path from a flop's QN net to its scan output port starts to serve the port alone:
+# the port itself, or the input of the first buffer or inverter after which every net has only the next stage
+# as its load; empty when the flop drives no port
+# Restitching moves this pin to the new last flop. A buffer or inverter that also drives functional loads stays
+# on the old flop, since moving it would hand those loads to the new one: in run 21 the last flop of chain 15
+# reached its port through the inverter that also drives bit 0 of the held write data, and the restitch put the
+# held transfer size on those 26 table inputs. Only the polarity of the chain can change, and the scan shift
+# check takes either.
 proc reorder_port_tap {qn_net} {
-  foreach bterm [$qn_net getBTerms] {
-    return [list bterm $bterm]
-  }
-  foreach iterm [$qn_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+  set port NULL
+  set pending [list $qn_net]
+  while {$port eq "NULL" && [llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$current eq "NULL"} {
       continue
     }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      continue
+    foreach bterm [$current getBTerms] {
+      set port $bterm
     }
-    set pending [list [[$inst findITerm Y] getNet]]
-    while {[llength $pending]} {
-      set current [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if {$current eq "NULL"} {
-        continue
-      }
-      if {[llength [$current getBTerms]]} {
-        return [list iterm $iterm]
-      }
-      foreach load [$current getITerms] {
-        if {![$load isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
-          lappend pending [[[$load getInst] findITerm Y] getNet]
-        }
+    foreach load [$current getITerms] {
+      if {![$load isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+        lappend pending [[[$load getInst] findITerm Y] getNet]
       }
     }
   }
-  return {}
+  if {$port eq "NULL"} {
+    return {}
+  }
+  set tap [list bterm $port]
+  set net [$port getNet]
+  while {$net ne $qn_net} {
+    set loads [expr {[llength [$net getBTerms]] + [llength [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+    }]]}]
+    if {$loads != 1} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set tap [list iterm $input]
+    set net [$input getNet]
+  }
+  return $tap
 }
 
 # serpentine of items, each {key x y}: north through the west half, south through the east half
@@ -315,6 +330,51 @@ if {[llength [concat {*}$orders]] != [llength [concat {*}$chains]]} {
   utl::error FLW 963 "[llength [concat {*}$orders]] flops restitched out of [llength [concat {*}$chains]]"
 }
 
+# the cell that a net's value comes from, through buffers and inverters
+proc reorder_source {net} {
+  set path {}
+  set source ""
+  while {$net ne "NULL"} {
+    if {[dict exists $::reorder_sources [$net getName]]} {
+      set source [dict get $::reorder_sources [$net getName]]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set source [$inst getName]
+      break
+    }
+    lappend path [$net getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach name $path {
+    dict set ::reorder_sources $name $source
+  }
+  return $source
+}
+
+# every input other than a scan input, with the cell that its value comes from, to hold the restitch to the
+# scan paths
+proc reorder_drivers {block} {
+  set ::reorder_sources {}
+  set drivers {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" [reorder_source [$iterm getNet]]
+    }
+  }
+  return $drivers
+}
+set drivers_before [reorder_drivers $block]
+set port_taps {}
+
 # restitch: each SI on its predecessor's QN net, the first on the scan input's net, the port's pin on the last
 set ::reorder_hops_after 0
 set ::reorder_swept 0
@@ -334,6 +394,17 @@ for {set index 0} {$index < 16} {incr index} {
     set previous [[$flop findITerm QN] getNet]
   }
   lassign [lindex $taps $index] kind pin
+  # the stages from the moved pin to the port take the new flop's value, as they should
+  if {$kind eq "iterm"} {
+    set stage [$pin getInst]
+    while {$stage ne "NULL"} {
+      dict set port_taps "[$stage getName]/A" 1
+      set loads [lmap load [[[$stage findITerm Y] getNet] getITerms] {
+        expr {[$load isOutputSignal] ? [continue] : [$load getInst]}
+      }]
+      set stage [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+    }
+  }
   set old_tap [$pin getNet]
   if {$old_tap ne $previous} {
     $pin disconnect
@@ -348,6 +419,17 @@ foreach name [lsort -unique $freed] {
   if {$net ne "NULL"} {
     incr ::reorder_swept [reorder_sweep $net]
   }
+}
+set moved {}
+dict for {pin driver} [reorder_drivers $block] {
+  if {[dict exists $drivers_before $pin] && [dict get $drivers_before $pin] ne $driver &&
+      ![dict exists $port_taps $pin]} {
+    lappend moved "$pin ([dict get $drivers_before $pin] to $driver)"
+  }
+}
+if {[llength $moved]} {
+  utl::error FLW 969 "the restitch changed the driver of [llength $moved] inputs other than scan inputs:\
+    [join [lrange $moved 0 9] {, }]"
 }
 utl::info FLW 965 "scan chains by clock leaf: $::reorder_hops_before leaf changes along the chains before,\
   $::reorder_hops_after after; $::reorder_swept buffers left without load removed"

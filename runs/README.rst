@@ -328,3 +328,43 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - not reached
      - +1.3% in hold repair; branch means 848.2 to 872.4 ps at SS
      - 19_fenced_output_unit.rst
+   * - 19e, tree step on the run 19 placement with delays ahead of the root gates and chains in tree order
+     - tree of 365c8e4, clock scripts of a025ae5
+     - clock tree and repair
+     - -321.7 after the tree and repair (placement parasitics, scan input)
+     - -872.8 (endpoint TNS)
+     - +10.0 after 12,748 hold buffers
+     - not read
+     - not reached
+     - +1.0% in hold repair; branch means 856.2 to 881.2 ps at SS
+     - 19e_gates_after_delays.rst
+   * - 20, started on fddd809, rebuilt from synthesis on c8bbc60 by its stage keys
+     - c8bbc60
+     - stopped in detailed placement as a repeat of run 21
+     - -165.1 before legalization, as run 21
+     -
+     -
+     -
+     -
+     -
+     - 21_enable_register.rst
+   * - 21
+     - c8bbc60 (tree with the clock scripts of a025ae5)
+     - clock tree and repair
+     - -157.4 placed; -284.7 after the tree and repair (placement parasitics)
+     - -13.7 placed; -552.4 after the tree (endpoint TNS)
+     - 11.5 placed at SS, -5.6 at FF; -615.9 after 16,464 hold buffers, on a crossing that the chain restitch made
+     - not read
+     - not reached
+     - 554,489 cells placed, 0.7% SLVT; branch means 998.3 to 1,016.2 ps at SS
+     - 21_enable_register.rst
+   * - 21a, second setup repair on the run 21 legal placement (trial of 8a2b030)
+     - c8bbc60
+     - detailed placement
+     - -156.8, one endpoint below -47 ps
+     - -0.16
+     -
+     -
+     -
+     -
+     - 21_enable_register.rst
