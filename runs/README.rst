@@ -368,3 +368,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      -
      - 21_enable_register.rst
+   * - 22
+     - d8cc222 with the placement hooks of 8a2b030
+     - detailed placement
+     - -3.3
+     - -0.009
+     - 12.8 at SS, -4.2 at FF (ideal clocks)
+     -
+     -
+     - 553,411 cells, 0.8% SLVT
+     - 22_local_enable_joins.rst
