@@ -101,7 +101,12 @@ clock-report:
 	test "$$(tail -n 1 $(REPORTS)/4_clock_report.txt)" = "0 failed"
 
 # global route with its repair, detailed route with antenna repair, and fill
+# Detailed routing of this design took up to 80 GB of memory and swap together in run 25, against the
+# machine's 48 GB, so the stage stops at once where memory and swap together are short of 96 GB.
+ROUTE_MEMORY_GB = 96
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_GB) * 1048576) \
+	  {print "route: memory and swap come to " int(total / 1048576) " GB, below $(ROUTE_MEMORY_GB) GB"; exit 1}}' /proc/meminfo
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
 	$(ORFS) do-route
 	touch $@

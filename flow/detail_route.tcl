@@ -1,7 +1,15 @@
 # bounds of the first full pass
-# Detailed routing stops after three iterations of its search and repair, with the violations it has left
-# counted in its report and in sign-off, and antenna repair after it is left out; each round of that repair
-# routes again. A design routed from an overflowed global route does not converge in any number of
-# iterations that a session allows, and the pass is there to list what fails.
-set ::env(DETAILED_ROUTE_END_ITERATION) 3
+# Detailed routing stops after its first two iterations of search and repair (the router counts from 0 and
+# runs the last one named), with the violations it has left counted in its report and in sign-off, and
+# antenna repair after it is left out; each round of that repair routes again. The first iteration alone
+# took 3 h 27 min at 14 threads and left 314,591 violations (run 25), and the pass is there to list what
+# fails.
+set ::env(DETAILED_ROUTE_END_ITERATION) 1
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
+
+# access points
+# The global route step has already run the router's pin access and kept the access points in the
+# database, so the router takes them from there (-no_pin_access) instead of spending another 55 minutes at
+# 8 threads on them. The flow drops its own argument list when this one is set, so the iteration bound is
+# repeated here.
+set ::env(DETAILED_ROUTE_ARGS) "-no_pin_access -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1"
