@@ -1,6 +1,9 @@
 include = "signoff/otisco_uvtx.limits.toml"
 design = "design.json"
 
+# every tool's time-out, ten times over, since the design is about ten times its planned size
+patience = 10
+
 [files]
 synth = "build/flow/results/asap7/otisco_uvtx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/otisco_uvtx/base/6_final.odb"
