@@ -44,7 +44,7 @@ The violations of the first iteration by kind and layer (router's table)::
     Short                0      5  36143   1768   9959    241  11634    190   1010     95   1357     31     23
     eolKeepOut           0      0  77832      0  18914      0  21166      0   1883      0    317      0      9
 
-Two thirds of the violations lie on M2 and M3, where the cell pins are reached, and M2 alone has 36,143 shorts
+Of the violations 78% lie on M2 and M3 (172,566 and 71,609), where the cell pins are reached, and M2 alone has 36,143 shorts
 and 77,832 end-of-line keep-out markers. The wire length by layer is 1.10 m on M2, 1.58 m on M3, 1.54 m on M4,
 0.60 m on M5, 0.67 m on M6 and 0.10 m on M7, 5.58 m in all against the global route's 6.59 m.
 
@@ -52,12 +52,25 @@ The iteration bound
 ===================
 
 The router counts its iterations from 0 and runs the last one that ``-droute_end_iter`` names, so it went on to
-a second iteration at 02:09 instead of writing the database. The first iteration alone takes 3 h 27 min, so a
-stop at that point would have lost all of it. The second iteration was left to run. ``flow/detail_route.tcl``
-now names iteration 1 as the last, which gives the two iterations of this run, where it had named 3 (four
-iterations, about 14 hours at this thread count). It also passes ``-no_pin_access``: the global route step runs
-the pin access (53 min at 8 threads in run 23) and keeps the access points in the database, and the router
-found and used them here.
+a second iteration at 02:09 instead of writing the database. The second iteration ran into swap. For its first 25
+minutes only the router's main thread ran, at 20 to 50% of a core, with swap traffic of about 80 MB/s in and 65
+MB/s out; its workers then ran on 14 threads for a while and it reached its first tenth::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 293150 violations.
+        elapsed time = 00:35:10, memory = 36125.57 (MB).
+
+Twenty minutes later the main thread was again running alone and waiting for swap (91% of the machine idle, 80
+MB/s in and 70 MB/s out), and after 61 minutes the iteration had not passed 10%. About 40% of the router's memory
+was in swap by then, and the steps that run on one thread between the batches of workers visit the whole design,
+so each of them waits on swap throughout. At that rate the iteration could not end within the session, and the
+router was stopped by hand at 03:10. Nothing of the routing was written, since the router writes the database
+only at its end.
+
+``flow/detail_route.tcl`` now names iteration 0 as the last, so that the route stage writes its database after
+the one iteration that fits this machine, where it had named 3 (four iterations). It also passes
+``-no_pin_access``: the global route step runs the pin access (53 min at 8 threads in run 23) and keeps the access
+points in the database, and the router found and used them here.
 
 The route stage of the Makefile now stops at its start where memory and swap together are short of 96 GB,
 since the router reached 80 GB here.
@@ -65,6 +78,8 @@ since the router reached 80 GB here.
 Not run
 =======
 
-At the time of this record the second iteration is still running. Fill, the final database, extraction, the GDS,
-the views and every layout, timing and deck check of the sign-off command have not been run on this routing.
-The violation counts above are the router's own, not those of the sign-off command's routing check.
+No routed database was written. Fill, the final database, extraction, the GDS, the views and every layout, timing
+and deck check of the sign-off command have not been run on this routing. The violation counts above are the
+router's own, not those of the sign-off command's routing check. With one iteration and the database written,
+the route stage should take about 3.5 hours at 14 threads on this machine (about 6 at the flow's 8 threads, not
+run).

@@ -420,7 +420,7 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 24_root_cells_at_pin.rst
    * - 25, detailed route of the run 23 global route
      - run 23 database, 14 threads, swap added
-     - detailed route, first iteration (the second still running at this record)
+     - detailed route, first iteration; stopped in the second, no database written
      - not read
      -
      - not read
