@@ -157,3 +157,37 @@ Not run
 =======
 
 Global and detailed routing of this database.
+
+Trial: delay on the scan input after the early register
+=======================================================
+
+A later trial on this tree database (``4_cts.odb``, placement parasitics, both corners loaded, ``func``
+constraints) looked at why the hold repair stopped. The worst hold path runs from the early enable register to the
+scan input of the ``rst_n`` synchronizer's first stage, whose clock arrives 267 ps after the register's at SS. The
+repair had put three buffers on that input and then ran its last 10,000 iterations without moving its worst slack
+(-169.0 ps with its margin), so it never reached most of the endpoints behind it::
+
+    adv_en$_DFF_P_/CLK  855.7    u_reset_sync/stage1_q$_DFF_P_/CLK  1122.8    slack -116.2 (VIOLATED)
+
+Eight ``BUFx2`` put on that input alone by ``insert_buffer -load_pins`` took its slack to above 0 at SS and to
+-24.2 ps at FF, with 524.2 ps of setup slack left on the path. A second hold repair on that database (margin 10
+ps) then inserted 1,155 buffers in 1,740 iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold endpoints below 0
+     - SS
+     - FF
+   * - after the tree step
+     - 110 (75 in ``u_resid_buf``), worst -116.2 ps
+     - 226 (96 in ``u_resid_buf``), worst -111.5 ps
+   * - with the delay on the scan input and a second hold repair
+     - none
+     - 30 (2 in ``u_resid_buf``), worst -31.1 ps
+
+The 30 left at FF are descriptor inputs into the intake's slot registers (``desc_data[2]`` to
+``u_desc_in/slot_q[98]``, -31.1 ps) and the scan input above. The residual buffer's misses were therefore left by
+a repair held up on one endpoint, not by the skew between its registers. The flow does not yet give the scan path
+out of the early register a delay of its own (about twelve ``BUFx2`` at FF, or a lockup latch), and the trial's
+database was not kept.

@@ -428,3 +428,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 314,591 router violations after the first iteration
      -
      - 25_detailed_route.rst
+   * - 24, trial on the tree database: delay on the scan input after the early register, then hold repair
+     - run 24 tree database, script outside the flow
+     - clock tree and repair
+     -
+     -
+     - none below 0 at SS; 30 endpoints at FF, worst -31.1
+     -
+     -
+     -
+     - 24_root_cells_at_pin.rst
