@@ -164,8 +164,9 @@ Trial: delay on the scan input after the early register
 A later trial on this tree database (``4_cts.odb``, placement parasitics, both corners loaded, ``func``
 constraints) looked at why the hold repair stopped. The worst hold path runs from the early enable register to the
 scan input of the ``rst_n`` synchronizer's first stage, whose clock arrives 267 ps after the register's at SS. The
-repair had put three buffers on that input and then ran its last 10,000 iterations without moving its worst slack
-(-169.0 ps with its margin), so it never reached most of the endpoints behind it::
+repair had put three buffers on that input, and its worst endpoint stayed there through all 10,130 of its
+iterations (-249.1 ps at the start, -169.0 ps at the end, with its margin), so it never reached most of the
+endpoints behind it::
 
     adv_en$_DFF_P_/CLK  855.7    u_reset_sync/stage1_q$_DFF_P_/CLK  1122.8    slack -116.2 (VIOLATED)
 
