@@ -478,6 +478,29 @@ if {$shift > 24} {
     clock; clocked %.1f ps earlier by %d buffers from the clk pin, now %.1f and %.1f ps" $gate_slack $input_slack \
     [expr {$free_arrival - [clock_arrival $enable_name/CLK]}] [expr {$count + $more}] \
     [tcl::mathfunc::min {*}[lmap gate $gate_names {setup_slack $gate/ENA}]] [setup_slack $enable_name/D]]
+
+  # scan path out of the early register
+  # The register now launches its scan output well before the next flop of its chain is clocked (267 ps at SS
+  # in run 24), and the hold repair of run 24 kept that one input as its worst endpoint through all its
+  # iterations, so it never reached the residual buffer's misses behind it. The scan input after the register
+  # therefore gets a delay of its own first. Run alone on the run 24 database, this block with twelve BUFx2 left
+  # that input at +87.0 ps at SS and +2.1 ps at FF, with 464.4 ps of setup slack, so it puts in fourteen.
+  set delay_count 0
+  foreach flop [reorder_si_loads [[$enable_register findITerm QN] getNet]] {
+    set scan_input [get_pins -quiet "[$flop getName]/SI"]
+    if {$scan_input eq ""} {
+      utl::error FLW 978 "scan input of [$flop getName] not found for its delay"
+    }
+    set box [$flop getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    for {set i 0} {$i < 14} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $scan_input -location $location \
+        -buffer_name scan_delay_$delay_count -net_name scan_delay_net_$delay_count
+      incr delay_count
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 979 "$delay_count delay buffers on the scan path out of the enable register"
 } else {
   utl::info FLW 977 [format "enable register left on the free clock: gates' enable slack %.1f ps, its input's %.1f ps" \
     $gate_slack $input_slack]
