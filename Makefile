@@ -29,7 +29,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scan.tcl flow/macros.tcl flow/pdn.tcl $(w
 GPLACE_INPUTS = flow/fences.tcl flow/pins.tcl flow/stitch.tcl flow/channels.tcl flow/supplies.tcl scripts/check_place.tcl
 PLACE_INPUTS = flow/place_repair.tcl flow/place_final.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl
-ROUTE_INPUTS = flow/global_route.tcl flow/detail_route.tcl
+GRT_INPUTS = flow/global_route.tcl
+ROUTE_INPUTS = flow/detail_route.tcl
 FINAL_INPUTS = flow/final_rc.tcl flow/final_report.tcl
 VIEWS_INPUTS = flow/views.tcl
 SYNTH_KEY := $(firstword $(shell (cat $(SYNTH_INPUTS); $(SYNTH_SETTINGS); echo "$(ORFS_ENV)") | sha1sum))
@@ -37,11 +38,12 @@ FLOORPLAN_KEY := $(firstword $(shell (echo $(SYNTH_KEY); cat $(FLOORPLAN_INPUTS)
 GPLACE_KEY := $(firstword $(shell (echo $(FLOORPLAN_KEY); cat $(GPLACE_INPUTS)) | sha1sum))
 PLACE_KEY := $(firstword $(shell (echo $(GPLACE_KEY); cat $(PLACE_INPUTS)) | sha1sum))
 CTS_KEY := $(firstword $(shell (echo $(PLACE_KEY); cat $(CTS_INPUTS)) | sha1sum))
-ROUTE_KEY := $(firstword $(shell (echo $(CTS_KEY); cat $(ROUTE_INPUTS)) | sha1sum))
+GRT_KEY := $(firstword $(shell (echo $(CTS_KEY); cat $(GRT_INPUTS)) | sha1sum))
+ROUTE_KEY := $(firstword $(shell (echo $(GRT_KEY); cat $(ROUTE_INPUTS)) | sha1sum))
 FINAL_KEY := $(firstword $(shell (echo $(ROUTE_KEY); cat $(FINAL_INPUTS)) | sha1sum))
 VIEWS_KEY := $(firstword $(shell (echo $(FINAL_KEY); cat $(VIEWS_INPUTS)) | sha1sum))
 
-.PHONY: synth floorplan gplace place cts route final views clock-report clock-report-final signoff check-floorplan \
+.PHONY: synth floorplan gplace place cts grt route final views clock-report clock-report-final signoff check-floorplan \
   early-gplace check-floorplan-gplace check-floorplan-selftest check-place-selftest early signoff-rtl test \
   floorplan-size unit-cells design-json clean
 
@@ -50,6 +52,7 @@ floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 gplace: $(STAMPS)/gplace-$(GPLACE_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
+grt: $(STAMPS)/grt-$(GRT_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
 views: $(STAMPS)/views-$(VIEWS_KEY)
@@ -88,7 +91,7 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(GPLACE_KEY)
 # clock tree with the post-CTS repair, held to the clock report. TRIAL_REPAIR_ITERATIONS in the environment
 # bounds the setup repair for a trial run (flow/post_cts.tcl).
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
-	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
+	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
 	$(ORFS) do-cts
 	$(MAKE) --no-print-directory clock-report NUM_CORES=$(NUM_CORES)
 	touch $@
@@ -100,15 +103,21 @@ clock-report:
 	cat $(REPORTS)/4_clock_report.txt
 	test "$$(tail -n 1 $(REPORTS)/4_clock_report.txt)" = "0 failed"
 
-# global route with its repair, detailed route with antenna repair, and fill
+# global route, kept as a stage of its own so that its database outlives a detailed route that is stopped
+$(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# detailed route and fill
 # Detailed routing of this design took up to 80 GB of memory and swap together in run 25, against the
 # machine's 48 GB, so the stage stops at once where memory and swap together are short of 96 GB.
 ROUTE_MEMORY_GB = 96
-$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_GB) * 1048576) \
 	  {print "route: memory and swap come to " int(total / 1048576) " GB, below $(ROUTE_MEMORY_GB) GB"; exit 1}}' /proc/meminfo
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final database with its parasitics by corner, and the GDS
