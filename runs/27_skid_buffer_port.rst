@@ -48,8 +48,84 @@ legalization (``3_6_check_place.txt``, ideal clocks, placement parasitics)::
 Placement meets the -47 ps goal again, as run 24 did on the RTL before the rotated ring, and the shift mode of
 0b4f775 times ``scan_en`` to every SE pin with room at both corners.
 
+Tree step
+=========
+
+The placement check was rerun on the placed database in a session of its own (the session that placed it had ended
+while the check ran) and passed with the figures above; the tree step then started from that database. It took 1 h
+44 min at 8 threads and 13.2 GB. The enable hook found the root gates' enables much later than in run 26 and could
+not bring both ends of the loop above 0::
+
+    [INFO FLW-0956] 42 buffers above the branch roots removed, 0 delay buffers put after them and 129 ahead of the root gates
+    [INFO FLW-0977] enable register: gates' enable slack -220.1 ps and its input's 251.2 ps with the free clock;
+    clocked 218.0 ps earlier by 27 buffers from the clk pin, now 3.7 and -31.1 ps
+
+The setup repair worked on all 11,881 failing endpoints (-114.4 ps at its start) and left 3,234, the worst a scan
+input in the forward column pass; hold repair took 6,651 buffers (1,795 in run 26) on 8,945 endpoints::
+
+    final |      80 |    3894 |      393 |      2 |   158 |    +0.0% | -117.422 |   -81457.5 |   -55423.7 |   3234 | u_fwd_col/g_lane\[3\].u_lane.work\[0\]\[0\]$_SDFFCE_PN0P_/SI
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final |       0 |    6651 |            0 |    +1.3% | -19.874 | -135.303 | u_sched/rr_q[31]$_DFFE_PP_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Clock report (``4_clock_report.txt``, placement parasitics, clock wires as M5), at SS::
+
+    clk    free                 register slow      9005     853.1     938.2    1033.6     180.5
+    clk    u_cg_inv_row         register slow     20579     801.8     921.4     982.9     181.1
+    clk    u_cg_inv_col         register slow     19348     846.8     934.1    1025.4     178.6
+    clk    u_cg_fwd_col         register slow     12478     880.5     934.6     968.6      88.2
+    u_resid_buf/u_sram_u0.u_macro            slow       931.4         -6.8
+    0 failed
+
+Branch means lie between 921.4 and 944.1 ps (829.5 to 852.5 in run 26), the SRAM clock pins arrive 7 to 9 ps before
+the free registers, and the skew inside the largest branches is 179 to 181 ps (161.6 in run 26).
+
+Timing of the tree database with the sign-off constraints (a script outside the flow, one corner loaded in each
+session, placement parasitics, clock wires as M5 as in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Endpoints below 0
+     - Below -47 ps
+     - Hold WNS (ps)
+     - Hold endpoints below 0
+   * - func, SS
+     - -127.3
+     - 4,889
+     - 354
+     - -0.7
+     - 2
+   * - func, FF
+     - met
+     - 0
+     - 0
+     - -27.7
+     - 238
+
+The failing setup endpoints at SS lie in the passes (inverse row 1,832, inverse column 1,475, forward row 656,
+forward column 404), the transposes (162), the output unit (116) and the plane buffer (74), and 95 of them are
+gate enables (51 in the configuration registers, whose enables take the reset). The worst are a scan input of the
+forward column pass (-127.3 ps), the level output registers, whose hold mux takes ``level_ready`` (-100.4 ps), and
+a plane buffer gate enable (-96.6 ps). The hold misses at FF are
+from the ``resid_data`` port into the skid buffer entries, the descriptor slots (119) and the forward row pass.
+
+The same script with the platform's clock wire estimate (51 ohm/um, ``setRC.tcl``, which the run 26 figures used)
+gave setup -129.6 ps with 5,990 endpoints below 0 and FF hold -91.0 ps on 3,398 endpoints, nearly all on long clock
+leaf wires: one leaf buffer of the plane buffer's register branch took 219.5 ps at FF with that estimate. That is
+the difference between the flow's hold repair and the func figures that run 26 left untraced. Both are estimates,
+and the routed SPEF decides.
+
+Global route
+============
+
+``make grt`` (a stage of its own from 6898a8f, with that commit's layer adjustments) ran at 14 threads. Its pin access
+took 17 min.
+
 What was not run
 ================
 
-The tree step (set to follow in the background), routing, the final database, the GDS and every sign-off check of the layout. The own checks (``make
+Detailed routing, the final database, the GDS and every sign-off check of the layout. The own checks (``make
 checks``) were not run on this database.
