@@ -165,8 +165,9 @@ enables come out about equal, but never before the latest root gate, so that no 
 its own edge.
 Every net of the tree that drives only buffers and gates is routed at double width and spacing.
 
-Synthesis puts a clock gate on every group of four or more registers that share an enable, except the level and
-RD result output registers, which keep a hold mux. Their enables come from ``level_ready`` and ``cost_ready`` in
+Synthesis puts a clock gate on every group of sixteen or more registers that share an enable, except the level
+and RD result output registers, which keep a hold mux. A smaller group keeps a hold mux too, since a gate's clock
+arrives its own delay and its subtree's ahead of its registers and a small group saves little clock power. Their enables come from ``level_ready`` and ``cost_ready`` in
 the same cycle, and a gate's clock arrives early in its branch while the port budget counts from the mean register
 arrival, so a gated output register would leave the port less than its budget.
 

@@ -32,7 +32,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_EXCLUDED_VT = SL
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
-export SYNTH_CLOCK_GATE_MIN = 4
+# A gate's clock arrives its own delay and its subtree's ahead of its registers, so after the tree of run 26
+# the enables of gates over 4 to 11 registers missed by up to 262 ps (the plane buffer's records). Groups
+# below 16 keep a hold mux, which costs little clock power at that size.
+export SYNTH_CLOCK_GATE_MIN = 16
 
 # corners for every stage after synthesis
 export CORNERS = slow fast

@@ -5,11 +5,12 @@
 # ten minutes, and a second one over all of them to -101.9 ps in 41 more (run 16).
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The flow's constraints leave scan_en free so that repair_design buffers its net. Its paths are taken out
-# here and again after the tree, so the flow never repairs them for setup or hold. They are timed only in
-# shift, against the 10 ns scan clock, by sign-off and in the report of the placement check, and func holds
-# scan_en at 0.
-set_false_path -from [get_ports scan_en]
+# scan enable
+# The flow's constraints leave scan_en free so that repair_design buffers its net. Its setup paths are taken
+# out of repair here and again after the tree, since against the func clock its 66,000 loads would set the
+# worst endpoints, while shift gives it 70% of the 10 ns scan period. Its hold paths stay timed for the hold
+# repair after the tree, since a hold check does not depend on the period and so is the same in shift.
+set_false_path -setup -from [get_ports scan_en]
 
 # port buffers beside their pins
 # A port has no slew limit, so repair_design left the wire from a port buffer to its pin unbuffered
@@ -48,7 +49,11 @@ utl::info FLW 974 "$released cells held at the clk pin released"
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Placement repaired to 0 ps in run 27 and the tree of run 26 then left 6,270 endpoints below 0, most within
+# 47 ps, from the skew inside the large branches (up to 161.6 ps). The repair therefore aims 50 ps above 0.
+set setup_margin 50
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Setup repair can leave a chain of single-load rebuffer cells on a loop it could not mend: 32 of them in
 # series on the output buffer's spare count set the worst slack of run 19 (-127.8 ps, +145.1 ps without them).
@@ -88,5 +93,5 @@ utl::info FLW 934 "[llength $chained] rebuffer cells in chains of four or more"
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

@@ -409,12 +409,10 @@ sta::clear_sta
 read_sdc $::env(FLOW_SDC_FILE)
 
 # scan enable
-# The flow's constraints leave scan_en free so that repair buffers its net, but its paths are taken out of
-# the setup and hold repair. Left timed here against the func clock, its 66,000 loads made the worst 97,000
-# setup endpoints (-3,976 ps). Func holds it at 0, and only shift times it, against the 10 ns scan clock,
-# by sign-off and in the report of the placement check. Hold from scan_en to the SE pins is therefore
-# never repaired in the flow.
-set_false_path -from [get_ports scan_en]
+# Setup from scan_en is taken out of repair, as in the placement repair: left timed against the func clock,
+# its 66,000 loads made the worst 97,000 setup endpoints (-3,976 ps), while shift gives it 70% of the 10 ns
+# scan period. Hold from scan_en to the SE pins is repaired, since the hold check is the same in shift.
+set_false_path -setup -from [get_ports scan_en]
 
 # scan chains by clock leaf, before repair sees their shift paths
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -99,14 +99,15 @@ module uvtx_resid_buf
   end
 
   // block records of the write side
+  // A record holds what the write decision needs in the form it is used, its last word and
+  // transform block and whether a plane fills the ring, so none of it is decoded at the head.
   localparam int REC_DEPTH = 4;
 
   typedef struct packed {
     logic       not_eval;
-    logic [1:0] log2w;
-    logic [1:0] log2h;
-    logic       two_tx_x;
-    logic       two_tx_y;
+    logic       fills;
+    logic [1:0] last_tx;
+    logic [7:0] last_word;
   } wr_rec_t;
 
   wr_rec_t [REC_DEPTH-1:0]  rec_q;
@@ -116,8 +117,10 @@ module uvtx_resid_buf
   wr_rec_t                  rec_in;
   wr_rec_t                  head;
 
-  assign rec_in = '{not_eval: rec_not_eval, log2w: rec_log2w, log2h: rec_log2h,
-                    two_tx_x: rec_two_tx_x, two_tx_y: rec_two_tx_y};
+  assign rec_in = '{not_eval: rec_not_eval,
+                    fills: (rec_log2w == 2'd3) & (rec_log2h == 2'd3),
+                    last_tx: rec_two_tx_x & rec_two_tx_y ? 2'd3 : rec_two_tx_x | rec_two_tx_y ? 2'd1 : 2'd0,
+                    last_word: 8'((10'd4 << (3'(rec_log2w) + 3'(rec_log2h))) - 10'd1)};
   assign head = rec_q[0];
 
   // Both outcomes of a record push are formed from local state, and rec_valid, which comes
@@ -157,16 +160,26 @@ module uvtx_resid_buf
   logic        plane;
   logic [1:0]  tx_index;
   logic        parity;
-  logic [7:0]  last_word;
   logic        end_of_plane;
+  logic        last_plane;
   logic        end_of_block;
   logic [1:0]  target;
 
-  assign last_word = 8'((10'd4 << (3'(head.log2w) + 3'(head.log2h))) - 10'd1);
-  assign end_of_plane = word_index == last_word;
-  assign end_of_block = end_of_plane & plane & (tx_index == (head.two_tx_x & head.two_tx_y ? 2'd3 :
-                                                            head.two_tx_x | head.two_tx_y ? 2'd1 : 2'd0));
+  assign end_of_block = end_of_plane & last_plane;
   assign target = {plane, parity};
+
+  // End of plane and last plane of the block are registers, formed when the head word moves.
+  // A new head record arrives only at word 0 of a U plane, where both are 0 for every size.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_of_plane <= 1'b0;
+      last_plane <= 1'b0;
+    end else if (pop) begin
+      end_of_plane <= ~end_of_plane & (word_index + 8'd1 == head.last_word);
+      if (end_of_plane)
+        last_plane <= ~plane & (tx_index == head.last_tx);
+    end
+  end
 
   // one-hot copy of the target, so the write decision needs no select
   logic [3:0]  target_hot;
@@ -185,7 +198,6 @@ module uvtx_resid_buf
   logic [3:0]       write_slot;
   logic             word_ready;
   logic             write_now;
-  logic             head_fills;
 
   logic [3:0]       ring_last;
   logic [3:0]       write_here;
@@ -197,12 +209,10 @@ module uvtx_resid_buf
   logic [3:0][2:0]  rotation;
   logic [3:0]       filled;
 
-  assign head_fills = (head.log2w == 2'd3) & (head.log2h == 2'd3);
-
   for (genvar s = 0; s < 4; s++) begin : g_ring
     assign ring_last[s] = (wr_ptr[s] - free_ptr[s]) == 9'd255;
     assign ring_used[s] = wr_ptr[s] != free_ptr[s];
-    assign ring_held[s] = filled[s] & ~ring_empty[s] & ~head_fills;
+    assign ring_held[s] = filled[s] & ~ring_empty[s] & ~head.fills;
     assign read_now[s] = adv & ((fwd_valid & fwd_hot[s]) | (rr_valid & rr_hot[s]));
     assign write_slot[s] = ~read_now[s] & ~(capture_wait[s] & ~adv) & ~ring_full[s] & ~ring_held[s];
   end
@@ -305,7 +315,7 @@ module uvtx_resid_buf
   logic [1:0]  target_after;
 
   assign first_word = word_index == 8'd0;
-  assign fills_filled = head_fills & |(target_hot & filled);
+  assign fills_filled = head.fills & |(target_hot & filled);
   assign rotation_start = fills_filled ? rotation[target] + 3'd3 : 3'd0;
   assign base_now = first_word ? write_addr : plane_base;
   assign rotation_now = first_word ? rotation_start : plane_rotation;
@@ -333,7 +343,7 @@ module uvtx_resid_buf
         filled[s] <= 1'b0;
       end else if (write_here[s] && first_word) begin
         rotation[s] <= rotation_start;
-        filled[s] <= head_fills;
+        filled[s] <= head.fills;
       end
     end
   end
