@@ -47,10 +47,12 @@ set_output_delay {*}$compute -min 0 $compute_outputs
 set_output_delay {*}$compute -max 3000 $compute_outputs
 
 # fabric domain
+# scan_en takes its delay from the compute domain alone, where all but the fabric chain's 90 SE pins are, and
+# those 90 are timed against it as well. A port budget counts from the register clock of its own domain, and a
+# fabric delay too would count scan_en from the fabric registers, about 500 ps ahead of the compute tree, and
+# set a hold check at every compute SE pin (-478.4 ps at FF on the run 27 tree).
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 

@@ -61,8 +61,11 @@ has a typical view only, so it is derated by 10%.
 Func holds ``scan_en`` at 0 by case analysis. Shift does not hold it at 1, although it is 1 while the chains
 shift, because OpenSTA passes no clock through an ``ICG`` whose ``SE`` is held at 1, and every register behind a
 clock gate would then go untimed. ``scan_en`` is therefore left free in shift, with the budget of the other scan
-inputs. Every register is then clocked through its gates, and the path from ``scan_en`` to the ``SE`` pin of every
-scan flop and clock gate is timed against the scan clock. The capture paths into ``D`` are timed at 10 ns as well.
+inputs in the compute domain. It is timed against ``clk`` alone, at the ``hclk`` chain's ``SE`` pins too, because a port
+budget counts from the register clock of its own domain, and an input delay against ``hclk`` as well would count
+``scan_en`` from the fabric registers, about 500 ps ahead of the compute registers. Every register is then clocked through its
+gates, and the path from ``scan_en`` to the ``SE`` pin of every scan flop and clock gate is timed against the scan
+clock. The capture paths into ``D`` are timed at 10 ns as well.
 
 Resets
 ------
@@ -1349,7 +1352,8 @@ period less the budget and the setup uncertainty. Port registers sit at their ed
 
 In shift, ``scan_en`` is timed to the ``SE`` pin of every scan flop and clock gate (84,726 pins on the global
 placement of ece47ea), so the buffer tree on its net must fit in the 6.97 ns left inside. The flow builds that
-tree for slew and load only and does not repair these paths for setup or hold.
+tree for slew and load and repairs these paths for hold, which is the same check at either period, but not for
+setup.
 
 Cell mix
 --------
