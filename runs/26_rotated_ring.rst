@@ -105,10 +105,18 @@ at FF on 2,980. Every one of the worst setup and hold endpoints is in the plane 
     u_resid_buf/rr_word[64]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  768.2  615.8 -152.5 (VIOLATED)   hold, FF
     u_resid_buf/entry[152]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  667.5  563.8 -103.7 (VIOLATED)  hold, FF
 
-Besides the ``resid_valid`` path, the enables of the four plane SRAM access gates (-240 to -262 ps) miss. Their
-write decision now also takes the rotated ring's held-ring term (by reading the RTL; the paths were not printed),
-and the gates' clocks arrive with the SRAM branch. The flow's hold repair, which works with its own constraints
-(``constraints/flow.sdc``), ended at -64.4 ps; why func shows more hold misses at FF was not traced.
+Besides the ``resid_valid`` path, the enables of four synthesis gates in the plane buffer miss by -240 to -262 ps.
+They were first taken for the plane SRAM access gates; tracing their gated registers afterwards (in a session
+with the slow corner alone) showed that each gates seven bits of the block records (``rec_q``, the head among
+them), and that the record at the head launches the path to its own gate's enable through the end-of-plane decode.
+The gate's clock pin lies at the leaf of the free branch, 124 ps of gate delay and two tree levels ahead of its own
+registers. The plane SRAM access gates missed by -86.5 to -168.3 ps, and 117 gate enables missed in all, many of
+them on gates over 4 to 16 registers. Run 28 decodes the records ahead and gates no group below 16 registers.
+
+The figures of this section came from a script that estimated clock wires with the platform's 51 ohm/um, where the
+flow uses M5 (run 27 record), and from one session with both corners loaded. The flow's hold repair, which works
+with its own constraints (``constraints/flow.sdc``) and the M5 estimate, ended at -64.4 ps. On the run 27 tree the
+two estimates gave -27.7 and -91.0 ps of hold at FF (run 27 record); run 26 was not timed again with M5.
 
 What was not run
 ================
