@@ -3,13 +3,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # capacity by layer
-# The detailed route of run 25 left 78% of its violations on M2 and M3, where the cell pins are reached (M2
-# alone 36,143 shorts and 77,832 end-of-line markers), while the global route it came from used M5 at 25%, M6
-# at 33% and M7 at 6%. M2 and M3 therefore keep more of their tracks back for pin access, and the layers
-# above give up fewer, so that the global router moves wires upward.
-set_global_routing_layer_adjustment M2 0.45
+# The detailed route of run 25 left 78% of its violations on M2 and M3, where the cell pins are reached, while
+# the global route it came from used M5 at 25%, M6 at 33% and M7 at 6%. M3 therefore keeps more of its tracks
+# back for pin access, and M5 to M7 give up fewer, so that vertical wires move up. The horizontal layers keep
+# the adjustments that cleared overflow in run 23: with M2 at 0.45 and M4 at 0.15, the run 27 global route
+# still had 881 congested gcells after ten extra iterations, all but five horizontal and 847 of them between
+# x = 350 and 400 um.
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
