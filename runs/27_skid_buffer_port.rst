@@ -121,8 +121,18 @@ and the routed SPEF decides.
 Global route
 ============
 
-``make grt`` (a stage of its own from 6898a8f, with that commit's layer adjustments) ran at 14 threads. Its pin access
-took 17 min.
+``make grt`` (a stage of its own from 6898a8f) ran at 14 threads with that commit's layer adjustments, which took
+tracks from M2 (0.45) and M3 (0.35) for pin access and gave M4 to M7 more (0.15 on M4, 0.10 above). Its pin access
+took 17 min. Congestion stayed on the horizontal layers in one band of the core::
+
+    congestion-5.rpt     3,729 congested gcells, 3,718 horizontal
+    congestion-10.rpt      881 congested gcells, 876 horizontal, 847 between x = 350 and 400 um
+
+After the fifteenth extra iteration the router took the non-default rule off the SRAM clock trunk and began another
+fifteen (``GRT-0273``), 1 h 50 min into the step, where run 23 had cleared its overflow at the ninth with M2 at
+0.25 and M4 at 0.10. The step was stopped there, and cf4b6bf puts M2 and M4 back to those values and keeps the
+vertical changes, whose layers held only 11 of the congested gcells. The second attempt ran from the same tree
+database.
 
 What was not run
 ================
