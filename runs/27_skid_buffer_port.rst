@@ -122,7 +122,7 @@ Global route
 ============
 
 ``make grt`` (a stage of its own from 6898a8f) ran at 14 threads with that commit's layer adjustments, which took
-tracks from M2 (0.45) and M3 (0.35) for pin access and gave M4 to M7 more (0.15 on M4, 0.10 above). Its pin access
+tracks from M2 (0.45) and M3 (0.35) for pin access, set M4 to 0.15 and gave M5 and M7 more (0.10). Its pin access
 took 17 min. Congestion stayed on the horizontal layers in one band of the core::
 
     congestion-5.rpt     3,729 congested gcells, 3,718 horizontal
