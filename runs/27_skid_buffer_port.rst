@@ -118,6 +118,23 @@ leaf wires: one leaf buffer of the plane buffer's register branch took 219.5 ps 
 the difference between the flow's hold repair and the func figures that run 26 left untraced. Both are estimates,
 and the routed SPEF decides.
 
+Own checks
+==========
+
+``make checks`` with ``CHECK_ODB`` on ``4_cts.odb``, placement parasitics (``CHECK_SPEF`` empty), from the checkout of
+the run::
+
+    PASS scan shift: 16 chains, 83100 flops
+    PASS reset: no control output unknown after any reset
+    PASS slvt share: 1.47%, at most 28%
+    busy standard-cell power 361.058 mW (macros 14.776 mW left out)
+    idle standard-cell power 17.312 mW (macros 1.037 mW left out)
+    PASS idle power: 4.79% of the sustained-workload figure, at most 15%
+    PASS utilization: 54.52% at the floorplan (54%), 59.69% final
+    checks: 5 passed, 0 failed
+
+The scan shift simulation has no delays, and the power figures are estimates on placement parasitics.
+
 Global route
 ============
 
@@ -137,5 +154,4 @@ database.
 What was not run
 ================
 
-Detailed routing, the final database, the GDS and every sign-off check of the layout. The own checks (``make
-checks``) were not run on this database.
+Detailed routing, the final database, the GDS and every sign-off check of the layout.
