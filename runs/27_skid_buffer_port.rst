@@ -104,6 +104,24 @@ session, placement parasitics, clock wires as M5 as in the flow):
      - 0
      - -27.7
      - 238
+   * - shift, SS
+     - met
+     - 0
+     - 0
+     - -113.2
+     - 82
+   * - shift, FF
+     - met
+     - 0
+     - 0
+     - -95.0
+     - 515
+
+The shift rows use the shift constraints of 3e43c3f. With the constraints of the run, which also gave ``scan_en``
+an input delay against ``hclk``, shift hold was -478.4 ps at FF on 8,973 endpoints and -805.5 ps at SS, nearly all
+at compute SE pins, against the fabric registers' early clock. The misses left are hold from ``scan_en`` into SE
+pins near its port (``u_fwd_row``, ``u_config``, ``u_quant``, ``u_rate``), which the flow of this run did not
+repair, and at FF the func hold misses above.
 
 The failing setup endpoints at SS lie in the passes (inverse row 1,832, inverse column 1,475, forward row 656,
 forward column 404), the transposes (162), the output unit (116) and the plane buffer (74), and 95 of them are
