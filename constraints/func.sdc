@@ -67,8 +67,12 @@ set_input_delay {*}$compute -min 0 $compute_scan_inputs
 set_input_delay {*}$compute -max 283 $compute_scan_inputs
 set_output_delay {*}$compute -min 0 $compute_scan_outputs
 set_output_delay {*}$compute -max 283 $compute_scan_outputs
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_in[15]}]
-set_input_delay {*}$fabric -max 750 -add_delay [get_ports {scan_en scan_in[15]}]
+# scan_en is timed against clk alone, as in shift. The flow's constraints leave it free, and with a fabric delay
+# too, the hold repair after the run 28 tree counted it from the fabric registers, about 500 ps ahead of the
+# compute tree, and started at -769.2 ps on the SE pin of the rst_n synchronizer's first stage, with 19,357
+# failing endpoints against 8,945 after the run 27 tree, where scan_en was out of hold repair.
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max 750 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -max 750 [get_ports {scan_out[15]}]
 
