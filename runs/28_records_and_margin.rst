@@ -46,3 +46,31 @@ Bench, coverage and mutants
 ``signoff run --only lock,design,bench`` passed on the RTL of 97b4ed9 (15 of 15 items, the same rates and latencies
 as on d6ec200, 67 s of simulation), and ``--only coverage,mutants`` gave 100% of 3,282 lines, 1,677 of 1,679
 branches (the same two unreachable branches) and 27 of 30 and 19 of 20 mutants, the same four survivors.
+
+Tree step
+=========
+
+The tree step started from the placed database at 8 threads. The enable hook left the loop of the root gate enables
+open by less than in run 27::
+
+    [INFO FLW-0977] enable register: gates' enable slack -95.3 ps and its input's 177.4 ps with the free clock;
+    clocked 112.1 ps earlier by 34 buffers from the clk pin, now 23.1 and -19.3 ps
+
+The setup repair worked on 10,419 failing endpoints (11,881 in run 27) and left 2,637 (3,234), with the worst at a
+descriptor slot register behind the ``desc_data`` port::
+
+    final |     145 |    3061 |      420 |      1 |   169 |    +0.0% | -154.432 |   -67148.0 |   -41632.6 |   2637 | u_desc_in/slot_q\[74\]$_DFFE_PP_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The hold repair then found 19,357 failing endpoints (8,945 in run 27) and started at -769.2 ps on the SE pin of
+the ``rst_n`` synchronizer's first stage. The flow's constraints of this run still gave ``scan_en`` an input delay
+against ``hclk`` as well as ``clk``, and with ``scan_en`` now in the hold repair, they counted it from the fabric
+registers, about 500 ps ahead of the compute tree, at every compute SE pin. The repair was inserting buffers on
+those paths (8,331 by its 13,380th iteration) when this record was written; the func constraints of 5238831 time
+``scan_en`` against ``clk`` alone.
+
+What was not run
+================
+
+The end of the tree step, the timing of the tree database with the sign-off constraints, routing and every
+sign-off check of the layout.
