@@ -167,9 +167,26 @@ After the fifteenth extra iteration the router took the non-default rule off the
 fifteen (``GRT-0273``), 1 h 50 min into the step, where run 23 had cleared its overflow at the ninth with M2 at
 0.25 and M4 at 0.10. The step was stopped there, and cf4b6bf puts M2 and M4 back to those values and keeps the
 vertical changes, whose layers held only 11 of the congested gcells. The second attempt ran from the same tree
-database.
+database at 14 threads and took 1 h 28 min and 17.8 GB. Its congested gcells fell from 663 after five extra
+iterations to 98 after ten and 2 after fifteen, and it ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3691664       2309825           62.57%             0 /  0 /  0
+    M3             4394113       2291410           52.15%             0 /  0 /  0
+    M4             4553466       2442267           53.64%             0 /  0 /  0
+    M5             4530174       1338980           29.56%             0 /  0 /  0
+    M6             3445604       1228877           35.67%             0 /  0 /  0
+    M7             3724096        308577            8.29%             0 /  0 /  0
+    Total         24339117       9919936           40.76%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 6880037 um
+    [INFO ANT-0002] Found 0 net violations.
+
+Against run 23, the demand on M3 fell by 280,971 and that on M5 and M7 rose by 484,423 in the router's units, so
+vertical wire moved up as intended.
+The database (``5_1_grt.odb``) is the starting point of the detailed route.
 
 What was not run
 ================
 
-Detailed routing, the final database, the GDS and every sign-off check of the layout.
+Detailed routing, timing on global-route parasitics, the final database, the GDS and every sign-off check of the
+layout. Detailed routing did not fit in the session after the tree and global route.

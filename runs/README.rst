@@ -449,12 +449,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 81,805 at synthesis
      - 26_rotated_ring.rst
    * - 27, skid buffer entries off the resid_valid port
-     - d6ec200 RTL, flow of 9ae3852; global route of 6898a8f
-     - clock tree and repair; global route
+     - d6ec200 RTL, flow of 9ae3852; global route of cf4b6bf
+     - global route
      - 0.0 placed; -117.4 after the tree (repair, flow constraints); func: -127.3 at SS
      - 0.00 placed; func after the tree: 4,889 endpoints below 0, 354 below -47
      - -19.9 after 6,651 hold buffers (repair); func: -0.7 at SS (2 endpoints), -27.7 at FF (238)
-     - see record
+     - none (second attempt; the first, with 6898a8f's adjustments, was stopped with 881 gcells after ten extra
+       iterations)
      -
      - 81,839 at synthesis
      - 27_skid_buffer_port.rst
