@@ -76,5 +76,16 @@ set_input_delay {*}$fabric -max 750 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -max 750 [get_ports {scan_out[15]}]
 
+# Functional mode holds scan_en at 0, so each scan flop's mux selects D and the value on its SI pin never
+# reaches the flop: the function of the netlist with scan_en held at 0 is that of the RTL, which the
+# equivalence check of the final netlist shows. The timer does not carry the case value through the mux
+# (the SI setup arc of SDFH is unconditional), so without this exception func would time every shift path
+# between neighbours of a chain at the compute period. Shift times those paths at its own period, and their
+# hold stays timed here as well. The netlists before scan insertion have no SI pin, hence the guard.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -setup -to $scan_data_pins
+}
+
 # resets and clock-domain crossings
 source constraints/crossings.sdc

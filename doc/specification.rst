@@ -67,6 +67,13 @@ budget counts from the register clock of its own domain, and an input delay agai
 gates, and the path from ``scan_en`` to the ``SE`` pin of every scan flop and clock gate is timed against the scan
 clock. The capture paths into ``D`` are timed at 10 ns as well.
 
+Func has one timing exception: setup to the ``SI`` pin of every scan flop is a false path. With ``scan_en`` at 0
+each flop's scan mux selects ``D``, so no value on ``SI`` reaches a register in func, but the timer does not carry
+the case value through the cell (the ``SI`` setup arc of ``SDFH`` is unconditional) and would otherwise time each
+link of a chain at 943 ps. The proof is the equivalence check: the final netlist with ``scan_en`` held at 0 has
+the function of the RTL, so the ``SI`` pins are unobservable there. Hold to ``SI`` stays timed in func, and shift
+times the links for setup and hold at its own period.
+
 Resets
 ------
 
