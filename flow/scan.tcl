@@ -24,20 +24,45 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# clock gates from synthesis have an open test enable
+# clock gates from synthesis have their test enable tied low (synth.tcl), because kept modules have no
+# scan_en port. Each moves from its tie cell to scan_en, and a tie cell left without a load is removed.
 set gates 0
+set ties {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net ne "NULL" && $net ne $scan_enable} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0
+        || ![string match TIELO* [[lindex $drivers 0] getMaster] getName]]} {
+      utl::error FLW 901 "clock gate [$inst getName] has its SE on [$net getName], neither a tie-low cell nor scan_en"
+    }
+    $enable disconnect
+    dict set ties [[lindex $drivers 0] getName] [lindex $drivers 0]
+  }
   if {[$enable getNet] eq "NULL"} {
     $enable connect $scan_enable
-  } elseif {[$enable getNet] ne $scan_enable} {
-    utl::error FLW 901 "clock gate [$inst getName] has its SE on [[$enable getNet] getName], not on scan_en"
   }
   incr gates
 }
+set removed 0
+dict for {name tie} $ties {
+  set net [[$tie findITerm L] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 904 "scan: $removed tie-low cells left without a load removed"
 
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 if {$plain > 0} {

@@ -37,9 +37,11 @@ foreach pattern $port_loaded {
 }
 dffunmap -ce-only {*}$port_loaded
 
-# enabled registers get an integrated clock gate in place of a hold mux. Its SE is left open here and
-# joined to scan_en with the scan flops after the floorplan, because kept modules have no scan_en port.
-clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
+# enabled registers get an integrated clock gate in place of a hold mux. Its SE is tied low here, so the
+# synthesis netlist has the function of the RTL; kept modules have no scan_en port, so the scan step after
+# the floorplan moves each gate's SE from its tie cell to scan_en. Left open, SE was a free input to the
+# equivalence check, and every register behind such a gate differed (57,208 of 83,108 in run 27).
+clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
