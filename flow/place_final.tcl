@@ -9,7 +9,8 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The same 50 ps margin as the first repair (place_repair.tcl), which the tree's skew takes up later.
+repair_timing -setup -setup_margin 50 -repair_tns 100
 
 set held {}
 foreach inst [$block getInsts] {
