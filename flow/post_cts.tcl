@@ -521,7 +521,9 @@ estimate_parasitics -placement
 # Setup repair in run 15b swapped the top of the free tree, its root and its delay buffers to SLVT, which left
 # that branch 45 ps earlier than the balance above had made it.
 # The flag is set on the database instance, since set_dont_touch finds no instance whose name holds an
-# escaped bracket.
+# escaped bracket. global_connect skips a held cell (ODB-0383), so the tree's cells are joined to the
+# supplies first: in run 27 the 29,498 supply pins of its clock cells were left open.
+global_connect
 set clock_cells 0
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
