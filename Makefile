@@ -198,7 +198,7 @@ check-floorplan-gplace: gplace
 	test "$$(tail -n 1 $(REPORTS)/3_3_check_floorplan.txt)" = "0 failed"
 
 signoff-rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage
 
 design-json:
 	python3 scripts/update_design_json.py
