@@ -185,8 +185,83 @@ Against run 23, the demand on M3 fell by 280,971 and that on M5 and M7 rose by 4
 vertical wire moved up as intended.
 The database (``5_1_grt.odb``) is the starting point of the detailed route.
 
+Detailed route
+==============
+
+``make route`` ran the first router iteration on that global route at 14 threads, in a session of its own, with
+48 GB of swap on files outside the project. The router's working set went into swap at 40% of the iteration, and
+the machine then stood about 91% idle, waiting on the disk, until the kernel's compressed swap cache (zswap, lzo-rle,
+25% of memory) was switched on by hand. The iteration and the filler cells took 3 h 13 min::
+
+    violations after the first iteration      321,607 (M2 174,930)
+    wire                                        5.83 m
+    vias                                        7.74 million
+    antenna violations                          0
+
+The router's second and later iterations, which would clear most of those violations, were not run, since one
+iteration already takes most of a session on this machine.
+
+Final database
+==============
+
+``make final`` wrote ``6_final.odb``, its SPEF and the GDS. The final report hook then read the func constraints
+with every corner loaded and stopped OpenSTA with an abort in its reference-pin input delays, so the GDS was
+written by the flow's GDS step alone, and 6fb61f6 reduces the hook to the per-corner SPEF copies. The flow's
+own IR analysis, with every top strap fed and a vectorless 815 mW at SS, gave 39.4 mV (6.26%) at worst. That is
+not the sign-off analysis, which feeds the grid from its bumps.
+
+Own checks on the routed database
+=================================
+
+``make checks`` on ``6_final.odb`` and its SPEF, with ``START_ODB=2_floorplan.odb`` for the floorplan figure, passed
+all five checks. Scan shifted 16 chains of 83,100 flops as stitched, and no control output was unknown after any
+reset. SLVT took 8,770 of 597,121 cells (1.47%), the idle power estimate was 18.96 of 384.04 mW (4.94%), and the
+utilization was 54.79% at the floorplan and 59.69% final.
+
+Sign-off
+========
+
+``signoff run --only`` in three groups, each with its own output folder, on the routed database, with setup to the
+scan flops' ``SI`` pins a false path in func (the exception that 0daec23 carries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, bench, coverage
+     - pass (bench 15 of 15, 69 s of simulation)
+   * - placement, antenna
+     - pass
+   * - size
+     - fail, 515,970 cells without buffers and ties
+   * - structure
+     - fail, 30 unread inputs (``desc_data[95]``, ``resid_data[95:84]``, ``hwdata[31:16]``, ``htrans[0]``) and the
+       constant ``level_data[111]``, all reserved or unused by the interface; 2e7d014 lists them under ``allow``
+   * - equiv
+     - fail, 57,208 of 83,108 registers differ, every one behind a clock gate that synthesis inserted with its
+       ``SE`` open, which the check takes as a free input; 04f3d84 ties it low in synthesis
+   * - grid
+     - fail, 29,498 supply pins of clock tree cells open, since ``global_connect`` skips cells held from repair
+       (``ODB-0383``); 414cba1 connects them before they are held
+   * - drc
+     - fail, 11,372 markers in 24 rules beyond those of a stock block, on 333 of 1,664 windows (M4 may not bend
+       3,837, two M4 spacing rules 3,160 and 2,782, M5 spacing 363, and 20 more rules), and 227,192 in 17 rules
+       that a stock block also shows; most follow from the routing violations that one iteration left
+   * - gatesim, mutants, rtl, crossings
+     - no result: the disk filled while the RTL check wrote its 7.4 GB netlist, which ended every process
+   * - timing, macros, routing, power, ir, lvs
+     - no result: the timing sessions at TT had ended, SS and FF had not started, when the session ended
+
+No sign-off setup, hold, power or IR figure exists for this database. With that exception, a timing
+session on the tree database gave setup -100.4 ps at SS (4,886 endpoints below 0, 351 below -47 ps), the worst on
+the ``level_data`` output registers, whose clocks arrive about 150 ps before the mean register arrival that the
+port budget counts from. Only about three endpoints had been shift paths into ``SI``.
+
+The run's build folder is no longer on the machine, so the routed picture and the reports above are not kept
+beyond these excerpts.
+
 What was not run
 ================
 
-Detailed routing, timing on global-route parasitics, the final database, the GDS and every sign-off check of the
-layout. Detailed routing did not fit in the session after the tree and global route.
+The router's later iterations, the hand-off views and a whole ``signoff run``.

@@ -450,18 +450,19 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 26_rotated_ring.rst
    * - 27, skid buffer entries off the resid_valid port
      - d6ec200 RTL, flow of 9ae3852; global route of cf4b6bf
-     - global route
-     - 0.0 placed; -117.4 after the tree (repair, flow constraints); func: -127.3 at SS
+     - detailed route, one iteration; final database and GDS; sign-off in part
+     - 0.0 placed; -117.4 after the tree (repair, flow constraints); func: -127.3 at SS, -100.4 with the SI false path
      - 0.00 placed; func after the tree: 4,889 endpoints below 0, 354 below -47
      - -19.9 after 6,651 hold buffers (repair); func: -0.7 at SS (2 endpoints), -27.7 at FF (238)
      - none (second attempt; the first, with 6898a8f's adjustments, was stopped with 881 gcells after ten extra
        iterations)
-     -
+     - 321,607 router violations after one iteration; deck 11,372 markers beyond a stock block's, 227,192 in
+       stock rules
      - 81,839 at synthesis
      - 27_skid_buffer_port.rst
    * - 28, plane buffer records decoded ahead, placement repair margin
      - 3e43c3f
-     - detailed placement; tree step running
+     - detailed placement; tree step ended with its session, no database
      - 0.1 placed
      - 0.00
      - 12.5 (SS), -6.8 (FF), ideal clocks
