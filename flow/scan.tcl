@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0
-        || ![string match TIELO* [[lindex $drivers 0] getMaster] getName]]} {
+        || ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
       utl::error FLW 901 "clock gate [$inst getName] has its SE on [$net getName], neither a tie-low cell nor scan_en"
     }
     $enable disconnect
