@@ -508,6 +508,8 @@ if {$shift > 24} {
 
 trunk_rule off
 
+source [file join [file dirname [info script]] port_clocks.tcl]
+
 # design rules after the restitch
 # The restitch joins flops that placement never saw on one net, and the last flop of a chain drives its
 # scan_out pin from wherever the tree's order leaves it, so those wires are unbuffered. In run 23 the worst
