@@ -172,7 +172,10 @@ pin before global placement, so that placement sees the wires that the tree step
 balance, the enable register moves from the free branch to a buffer chain of its own from the pin. The chain
 clocks it earlier than the free registers, so that the slack of its input and the worst slack of the gates'
 enables come out about equal, but never before the latest root gate, so that no gate sees its enable change at
-its own edge.
+its own edge. Last, every register on a port path whose clock arrives more than 15 ps before its clock's mean
+register arrival at SS is moved, with the other such registers of its leaf net, to a chain of ``BUFx4`` below that
+leaf, sized from the median shortfall and topped up once after a second measure. A port budget counts from the
+mean arrival, and sign-off holds the port registers within 5% of the period of it.
 Every net of the tree that drives only buffers and gates is routed at double width and spacing.
 
 Synthesis puts a clock gate on every group of sixteen or more registers that share an enable, except the level
