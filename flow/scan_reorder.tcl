@@ -131,13 +131,41 @@ proc reorder_sweep {net} {
 }
 
 
+# the flop whose D a synchronizer's first stage drives, through buffers and inverters, as in stitch.tcl
+proc reorder_second_stage {flop} {
+  set found {}
+  set pending [list [[$flop findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 949 "synchronizer stage [$flop getName] drives [llength $found] flops, expected one"
+  }
+  return [lindex $found 0]
+}
+
 # units: a flop, or a synchronizer's first stage with its second; each {leaf x y flops}
 proc reorder_units {flops} {
-  set block [ord::get_db_block]
   set second {}
   foreach flop $flops {
-    if {[regsub {stage1_q} [$flop getName] stage2_q partner] && [set next [$block findInst $partner]] ne "NULL"} {
-      dict set second [$flop getName] $next
+    if {[string match *stage1_q* [$flop getName]]} {
+      dict set second [$flop getName] [reorder_second_stage $flop]
     }
   }
   set followers {}

@@ -57,6 +57,36 @@ proc serpentine {flops} {
   return $chain
 }
 
+# the flop whose D a synchronizer's first stage drives, through buffers and inverters. Synthesis may name
+# the second stage after the synchronizer's output (u_ready_sync.q), so it is found by its wiring.
+proc second_stage {inst} {
+  set found {}
+  set pending [list [[$inst findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 922 "synchronizer stage [$inst getName] drives [llength $found] flops, expected one"
+  }
+  return [lindex $found 0]
+}
+
 # scan flops by clock domain
 set domains {clk {} hclk {}}
 set ::second_stage {}
@@ -70,7 +100,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 920 "scan flop [$inst getName] is clocked from '$port', not from clk or hclk"
   }
   dict lappend domains $port $inst
-  if {[regsub {stage1_q} [$inst getName] stage2_q partner] && [set next [$block findInst $partner]] ne "NULL"} {
+  if {[string match *stage1_q* [$inst getName]]} {
+    set next [second_stage $inst]
     dict set ::second_stage $inst $next
     lappend followers $next
   }
