@@ -470,3 +470,23 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      -
      - 82,190 at synthesis
      - 28_records_and_margin.rst
+   * - 29, clock gate test enables tied in synthesis
+     - 97b4ed9 RTL, with the synthesis and scan changes of 04f3d84 from commits that did not land
+     - detailed placement, ended with its session
+     -
+     -
+     -
+     -
+     -
+     - 82,190 at synthesis
+     - 30_tied_gate_enables.rst
+   * - 30, clock gate test enables tied in synthesis, port register clocks
+     - 97b4ed9 RTL; placement with the flow of 484b33f, tree step of 79ef55b
+     - clock tree and repair (running)
+     - 9.5 placed
+     - 0.00 placed
+     - 10.5 (SS), -2.6 (FF), ideal clocks
+     -
+     -
+     - 82,190 at synthesis
+     - 30_tied_gate_enables.rst

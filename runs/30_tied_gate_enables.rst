@@ -1,0 +1,65 @@
+=================================================================
+Run 30: clock gate test enables tied in synthesis, port clocks
+=================================================================
+
+The frozen RTL (97b4ed9) taken from an empty build folder through synthesis, placement and the tree step at 8
+threads, with the fixes that the run 27 sign-off called for:
+
+- synthesis ties the ``SE`` pin of every clock gate it inserts low, and the scan step moves it to ``scan_en`` and
+  removes the tie cells left without a load (04f3d84), so the synthesis netlist has the RTL's function;
+- the tree step joins the supplies before it holds the clock cells from repair (414cba1);
+- func makes setup to the scan flops' ``SI`` pins a false path (0daec23);
+- the second placement repair aims 50 ps above 0, like the first (32e8d15);
+- the tree step moves each early port register to a buffer chain of its own (``flow/port_clocks.tcl``, 050e8f2).
+
+Run 29 had started the same synthesis and scan changes in an earlier session and ended with it during detailed
+placement. Its figures up to global placement were those below.
+
+Synthesis to placement
+======================
+
+Synthesis took 25 minutes: 556,736 cells in all, 519,866 without buffers and ties, 85,387 flops and 1,742 clock
+gates. The scan step swapped 83,114 flops and moved the test enable of the 1,742 gates to ``scan_en``::
+
+    [INFO FLW-0904] scan: 1431 tie-low cells left without a load removed
+    [INFO FLW-0903] scan: 83114 flops swapped, 1742 clock gates with SE on scan_en
+
+Its first attempt stopped at that step on a bracket in the tie-cell test (fixed in 484b33f). The global placement
+check passed. The setup repair before legalization started at -553.2 ps on 15,080 endpoints below its aim and ended
+at -44.8 ps; the second repair on the legal placement took that to +9.5 ps. The placement stage took 66 minutes.
+After legalization (``3_6_check_place.txt``, ideal clocks, placement parasitics)::
+
+    info  func slow: worst setup slack 9.5 ps
+    info  func slow: worst hold slack 10.5 ps
+    info  func fast: worst setup slack 148.1 ps
+    info  func fast: worst hold slack -2.6 ps
+    info  func: tns max 0.00
+    info  shift slow: scan_en setup slack 3016.2 ps at u_resid_buf/rr_line[250]$_DFF_P_/SE (arrival 6904.6 ps), hold slack 48.0 ps
+    info  shift fast: scan_en setup slack 4536.7 ps at u_inv_transpose/tile_side[171]$_DFFE_PP_/SE (arrival 5400.3 ps), hold slack 17.2 ps
+    info  562921 standard cells, 1.5% SLVT
+    0 failed
+
+Chain 15
+========
+
+The CI run of the same flow failed its floorplan check on the global placement::
+
+    FAIL  16 scan chains, one domain each, even on clk: 1: chain 15 ends on the synchronizer stage u_ahb/u_ready_sync.stage1_q$_DFF_P_
+
+The stitch step keeps a synchronizer's second stage behind its first, and found the second stage by renaming
+``stage1_q`` to ``stage2_q``. Synthesis names that register after the synchronizer's output instead
+(``u_ready_sync.q$_DFF_P_``, ``u_reset_sync.rst$_DFF_P_``), so none of the five pairs was found, and where a chain
+ended depended on the placement alone. 79ef55b finds the second stage by its wiring, in the stitch step and in the
+restitch after the tree. Run on the run 30 placed database, the new search paired all five::
+
+    PAIR u_ahb/u_ack_sync.stage1_q$_DFF_P_ -> u_ahb/u_ack_sync.q$_DFF_P_
+    PAIR u_ahb/u_ready_sync.stage1_q$_DFF_P_ -> u_ahb/u_ready_sync.q$_DFF_P_
+    PAIR u_ahb/u_reset_sync.stage1_q$_DFF_P_ -> u_ahb/u_reset_sync.rst$_DFF_P_
+    PAIR u_config/u_req_sync.stage1_q$_DFF_P_ -> u_config/u_req_sync.q$_DFF_P_
+    PAIR u_reset_sync/stage1_q$_DFF_P_ -> u_reset_sync/rst$_DFF_P_
+
+Run 30's placement was made with the stitch step before that fix. Its tree step runs the fixed restitch, which
+orders every chain again by clock leaf, so the chains after the tree do not depend on the stitch order. The
+global and detailed placement stamps of the build folder were renamed by hand to the keys of 79ef55b, so that
+``make cts`` went on from this placement instead of placing again. A placement from a clean checkout of 79ef55b
+differs from run 30's in the order of chain 15 during global placement.
