@@ -517,15 +517,18 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # driven through 35 fF at 557 ps of slew. The repair runs before the clock cells are held, because it stops
 # (RSZ-3006) on a net whose loads include a held cell, such as the enable of a clock gate (run 24).
 repair_design_helper
+
+# global_connect skips a held cell (ODB-0383), so the tree's cells are joined to the supplies before they are
+# held: in run 27 the 29,498 supply pins of its clock cells were left open. The parasitics are estimated after
+# it, since repair stops on the estimate that the connection changes (EST-0104, run 30).
+global_connect
 estimate_parasitics -placement
 
 # clock cells keep their size and threshold voltage
 # Setup repair in run 15b swapped the top of the free tree, its root and its delay buffers to SLVT, which left
 # that branch 45 ps earlier than the balance above had made it.
 # The flag is set on the database instance, since set_dont_touch finds no instance whose name holds an
-# escaped bracket. global_connect skips a held cell (ODB-0383), so the tree's cells are joined to the
-# supplies first: in run 27 the 29,498 supply pins of its clock cells were left open.
-global_connect
+# escaped bracket.
 set clock_cells 0
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
