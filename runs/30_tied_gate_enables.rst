@@ -63,3 +63,28 @@ orders every chain again by clock leaf, so the chains after the tree do not depe
 global and detailed placement stamps of the build folder were renamed by hand to the keys of 79ef55b, so that
 ``make cts`` went on from this placement instead of placing again. A placement from a clean checkout of 79ef55b
 differs from run 30's in the order of chain 15 during global placement.
+
+Tree step, first attempt
+========================
+
+The tree step of 79ef55b's flow ran for 1 h 26 min and stopped at the start of the setup repair::
+
+    [INFO FLW-0966] 16214 clock tree cells held from repair
+    [INFO RSZ-0094] Found 9021 endpoints with setup violations.
+    [ERROR EST-0104] inconsistent parasitics state
+
+414cba1 had put ``global_connect`` between the last parasitics estimate and the repair, and the connection of the
+supply pins of the cells that the tree step had added left the estimate stale. The same order on the placed
+database, with 20 unconnected buffers added, stopped the same way, and with the estimate after
+``global_connect`` the repair ran. baba65f moves ``global_connect`` ahead of the estimate.
+
+Up to that point the step had done what was intended. The branch balance left the branch means at 896 to 913 ps
+at SS after its third pass, the restitch by clock leaf found every synchronizer pair and cut the leaf changes along
+the chains from 61,277 to 10,017, and the root gate enable loop closed (gates +91.5 ps, the register's input +65.9
+ps). The port registers were moved to the mean arrival in one pass::
+
+    [INFO FLW-0980] port registers on clk, pass 1: 548 registers, 353 early in 54 leaf groups, 18 late, offsets -51.4 to 43.5 ps from the mean of 873.3 ps at SS
+    [INFO FLW-0980] port registers on clk, pass 3: 548 registers, 0 early in 0 leaf groups, 17 late, offsets -14.9 to 43.4 ps from the mean of 873.5 ps at SS
+    [INFO FLW-0980] port registers on hclk, pass 1: 69 registers, 0 early in 0 leaf groups, 0 late, offsets -2.0 to 4.1 ps from the mean of 140.1 ps at SS
+
+Seventeen compute port registers stay up to 43.4 ps late, which the step only reports.

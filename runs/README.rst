@@ -482,7 +482,7 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 30_tied_gate_enables.rst
    * - 30, clock gate test enables tied in synthesis, port register clocks
      - 97b4ed9 RTL; placement with the flow of 484b33f, tree step of 79ef55b
-     - clock tree and repair (running)
+     - clock tree and repair (second attempt running; the first stopped with EST-0104)
      - 9.5 placed
      - 0.00 placed
      - 10.5 (SS), -2.6 (FF), ideal clocks
