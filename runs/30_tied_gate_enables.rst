@@ -88,3 +88,12 @@ ps). The port registers were moved to the mean arrival in one pass::
     [INFO FLW-0980] port registers on hclk, pass 1: 69 registers, 0 early in 0 leaf groups, 0 late, offsets -2.0 to 4.1 ps from the mean of 140.1 ps at SS
 
 Seventeen compute port registers stay up to 43.4 ps late, which the step only reports.
+
+Self-tests of the own checks
+============================
+
+On the placed database, ``scripts/check_place_selftest.sh`` and ``scripts/check_floorplan_selftest.sh`` ran with
+their faults split over three groups side by side (``FAULTS``). The placement check caught unmatched, untimed,
+scan_en_held, overlap and supply. The floorplan check caught outline, orientation, order, keepout, pin_side,
+scan_enable, scan_enable_inverted, utilization and routing_layer. Its chain fault was not run, because chain 15 of
+this database ends on a synchronizer's first stage already, so the check fails there without the fault.
