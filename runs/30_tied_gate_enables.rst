@@ -97,3 +97,27 @@ their faults split over three groups side by side (``FAULTS``). The placement ch
 scan_en_held, overlap and supply. The floorplan check caught outline, orientation, order, keepout, pin_side,
 scan_enable, scan_enable_inverted, utilization and routing_layer. Its chain fault was not run, because chain 15 of
 this database ends on a synchronizer's first stage already, so the check fails there without the fault.
+
+Tree step, second attempt
+=========================
+
+With baba65f the tree step repeated the first attempt's figures up to the repair (the flow repeats at 8 threads)
+and went on into the setup repair, which started on 9,021 endpoints, the worst at clock gate enables inside the
+passes::
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -334.263 |  -122095.5 |  -500718.8 |   9021 | u_fwd_row/_197524_/ENA
+         10* |       0 |       8 |        1 |      0 |     0 |    +0.0% | -187.302 |  -118355.9 |  -338559.9 |   9021 | u_fwd_col/_215944_/ENA
+        876* |       6 |     371 |       36 |      0 |     2 |    +0.0% |  -96.001 |  -111365.8 |  -183141.4 |   9021 | u_desc_in/_579_/ENA
+       3758* |      56 |    1312 |      176 |      0 |    64 |    +0.0% | -103.081 |   -83444.0 |   -66814.5 |   9021 | u_inv_row/g_lane\[1\].u_lane.sel_c32_y\[85\]$_DFF_P_/
+
+A gate's clock arrives the depth of its subtree ahead of its registers, while its enable comes from a register at
+the branch mean, so the gating checks of the synthesis gates lose that depth. ``u_desc_in/_579_`` gates
+descriptor slot registers from the ``desc_valid`` handshake, the case that the level and RD result output registers
+avoid with a hold mux (``flow/synth.tcl``). The repair was still running at iteration 3,758 when this record was
+written, and its hold repair, the clock report, the timing with the sign-off constraints and the global route had
+not started.
+
+What was not run
+================
+
+The end of the tree step, global and detailed routing, and every sign-off check of the layout.
