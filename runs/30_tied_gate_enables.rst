@@ -113,8 +113,15 @@ passes::
 A gate's clock arrives the depth of its subtree ahead of its registers, while its enable comes from a register at
 the branch mean, so the gating checks of the synthesis gates lose that depth. ``u_desc_in/_579_`` gates
 descriptor slot registers from the ``desc_valid`` handshake, the case that the level and RD result output registers
-avoid with a hold mux (``flow/synth.tcl``). The repair was still running at iteration 3,758 when this record was
-written, and its hold repair, the clock report, the timing with the sign-off constraints and the global route had
+avoid with a hold mux (``flow/synth.tcl``). The setup repair ended with 1,976 endpoints left (3,234 in run 27 and 2,637 in run 28), the worst still that
+descriptor slot gate::
+
+        final |      70 |    3179 |      263 |      0 |   102 |    +0.0% |  -76.906 |   -54744.8 |   -23542.8 |   1976 | u_desc_in/_579_/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 9473 endpoints with hold violations.
+
+The hold repair started on 9,473 endpoints at -101.7 ps (``u_resid_buf/fwd_first1``) and was still running when
+this record was written, so the clock report, the timing with the sign-off constraints and the global route had
 not started.
 
 What was not run

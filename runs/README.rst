@@ -482,10 +482,10 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 30_tied_gate_enables.rst
    * - 30, clock gate test enables tied in synthesis, port register clocks
      - 97b4ed9 RTL; placement with the flow of 484b33f, tree step of 79ef55b
-     - clock tree and repair (second attempt running; the first stopped with EST-0104)
-     - 9.5 placed
-     - 0.00 placed
-     - 10.5 (SS), -2.6 (FF), ideal clocks
+     - clock tree, setup repair done, hold repair running (the first attempt stopped with EST-0104)
+     - 9.5 placed; -76.9 after the tree's setup repair (flow constraints)
+     - 0.00 placed; 1,976 endpoints below 0 after the tree's setup repair
+     - 10.5 (SS), -2.6 (FF), ideal clocks; -101.7 at the start of the tree's hold repair
      -
      -
      - 82,190 at synthesis
