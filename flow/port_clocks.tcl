@@ -100,7 +100,8 @@ dict for {port_clock patterns} $port_groups {
     utl::info FLW 980 [format "port registers on %s, pass %d: %d registers, %d early in %d leaf groups, %d late,\
       offsets %.1f to %.1f ps from the mean of %.1f ps at SS" $port_clock $pass [llength $registers] $early \
       [dict size $groups] $late [expr {$worst_early * 1e12}] [expr {$worst_late * 1e12}] [expr {$mean * 1e12}]]
-    if {$pass == 3} {
+    # a pass that finds no early register changes nothing, so the passes after it would repeat it
+    if {$pass == 3 || [dict size $groups] == 0} {
       break
     }
 
