@@ -30,7 +30,9 @@ GPLACE_INPUTS = flow/fences.tcl flow/pins.tcl flow/stitch.tcl flow/channels.tcl 
 PLACE_INPUTS = flow/place_repair.tcl flow/place_final.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/port_clocks.tcl flow/scan_reorder.tcl scripts/clock_report.tcl
 GRT_INPUTS = flow/global_route.tcl
-ROUTE_INPUTS = flow/detail_route.tcl
+ROUTE_INPUTS = flow/detail_route.tcl flow/route_round.tcl
+# iterations of each routing round after the first, the last one counted from 0
+ROUTE_ROUND_END_ITERATION = 2
 FINAL_INPUTS = flow/final_rc.tcl flow/final_report.tcl
 VIEWS_INPUTS = flow/views.tcl
 SYNTH_KEY := $(firstword $(shell (cat $(SYNTH_INPUTS); $(SYNTH_SETTINGS); echo "$(ORFS_ENV)") | sha1sum))
@@ -39,7 +41,7 @@ GPLACE_KEY := $(firstword $(shell (echo $(FLOORPLAN_KEY); cat $(GPLACE_INPUTS)) 
 PLACE_KEY := $(firstword $(shell (echo $(GPLACE_KEY); cat $(PLACE_INPUTS)) | sha1sum))
 CTS_KEY := $(firstword $(shell (echo $(PLACE_KEY); cat $(CTS_INPUTS)) | sha1sum))
 GRT_KEY := $(firstword $(shell (echo $(CTS_KEY); cat $(GRT_INPUTS)) | sha1sum))
-ROUTE_KEY := $(firstword $(shell (echo $(GRT_KEY); cat $(ROUTE_INPUTS)) | sha1sum))
+ROUTE_KEY := $(firstword $(shell (echo $(GRT_KEY) $(ROUTE_ROUND_END_ITERATION); cat $(ROUTE_INPUTS)) | sha1sum))
 FINAL_KEY := $(firstword $(shell (echo $(ROUTE_KEY); cat $(FINAL_INPUTS)) | sha1sum))
 VIEWS_KEY := $(firstword $(shell (echo $(FINAL_KEY); cat $(VIEWS_INPUTS)) | sha1sum))
 
@@ -109,15 +111,31 @@ $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# detailed route and fill
+# detailed route in rounds, and fill
 # Detailed routing of this design took up to 80 GB of memory and swap together in run 25, against the
 # machine's 48 GB, so the stage stops at once where memory and swap together are short of 96 GB.
+# The first round is the flow's own detailed route, and each later one routes the database that the round
+# before wrote (flow/route_round.tcl), until no violation is left or ROUTE_ROUNDS have run. A round that ends
+# is logged under this stage's key, so a stage that was stopped goes on from the last round that ended.
 ROUTE_MEMORY_GB = 96
+ROUTE_ROUNDS = 8
+ROUNDS = $(REPORTS)/5_2_route_rounds.txt
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTE_MEMORY_GB) * 1048576) \
 	  {print "route: memory and swap come to " int(total / 1048576) " GB, below $(ROUTE_MEMORY_GB) GB"; exit 1}}' /proc/meminfo
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/views-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	if ! grep -qs '^$(ROUTE_KEY) ' $(ROUNDS); then \
+	  $(ORFS) do-5_2_route || exit 1; \
+	  echo "$(ROUTE_KEY) round 0: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) violations" >> $(ROUNDS); \
+	fi
+	round=$$(grep -c '^$(ROUTE_KEY) ' $(ROUNDS)); \
+	while [ $$round -le $(ROUTE_ROUNDS) ] && ! grep '^$(ROUTE_KEY) ' $(ROUNDS) | tail -n 1 | grep -q ': 0 violations'; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_round.tcl RUN_LOG_NAME_STEM=5_2_route_round_$$round \
+	    ROUTE_KEY=$(ROUTE_KEY) ROUTE_ROUND=$$round ROUTE_ROUND_END_ITERATION=$(ROUTE_ROUND_END_ITERATION) > /dev/null || exit 1; \
+	  round=$$((round + 1)); \
+	done
+	grep '^$(ROUTE_KEY) ' $(ROUNDS)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final database with its parasitics by corner, and the GDS

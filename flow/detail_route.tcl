@@ -1,10 +1,8 @@
-# bounds of the first full pass
-# Detailed routing stops after its first iteration of search and repair (the router counts from 0 and runs the
-# last one named), with the violations it has left counted in its report and in sign-off, and antenna repair
-# after it is left out; each round of that repair routes again. The first iteration took 3 h 27 min at 14
-# threads and left 314,591 violations (run 25). The second ran with about 40% of the router's memory in swap,
-# and its serial steps, which visit the whole design, kept the router on one thread waiting for swap, so after
-# an hour it had done a tenth of its work (run 25).
+# first round
+# The flow's own detailed route is the first round, and it stops after the router's first iteration (the router
+# counts from 0 and runs the last one named). The first iteration took 3 h 27 min at 14 threads and left 314,591
+# violations (run 25), so the rounds after it go on from the database that each writes (flow/route_round.tcl).
+# Antenna repair is left out here, since each of its passes routes again.
 set ::env(DETAILED_ROUTE_END_ITERATION) 0
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
 
