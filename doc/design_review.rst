@@ -509,3 +509,70 @@ case was then held against the RTL, and the table gives what the built design do
        the sizes run puts a 32x32 plane at a nonzero ring pointer was not checked. Four candidates at 32x32 do
        not occur, because the inter set at 32 points has two types.
      - bench runs rates, backpressure and sizes
+
+Review of the delay spine
+=========================
+
+The specification, as changed for the delay spine of the clock tree (section Clock structure), was reviewed from
+the requirements and the specification alone, without the RTL, the scripts or any layout figure. The reviewer had
+no cell delays, so its figures are estimates. Each case was then held against the tree step and the run 30
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 56
+     - Each spine stage drives the next stage and every root at its depth, so the merge moves the branches, and a
+       second balance that only adds buffers cannot bring a moved branch back to its old arrival.
+     - medium
+     - The second balance brings every branch to the latest branch mean after the merge, as the first does, and
+       the specification now says so. The absolute insertion is free, because the port budgets count from the
+       mean register arrival. In the run 30 trial the merge moved the root gates 55 to 67 ps earlier, because
+       the pin's net lost ten loads.
+     - tree step log (``FLW-0957``, passes 4 and 5)
+   * - 57
+     - The text placed the enable register after "the branch balance", and there are now two. A buffer added by
+       the second balance ahead of the latest root gate after the register's chain was fixed would clock a gate
+       after the register.
+     - medium
+     - The enable register step runs after the second balance, and the specification now says so.
+     - tree step log (``FLW-0977``)
+   * - 58
+     - The enable register's own chain shares nothing with the spine beyond the pin, so hold at a root gate's
+       enable sees the derate over about 400 to 500 ps of clock on both sides (about 48 to 58 ps with the hold
+       uncertainty), of the order of a flop's clock-to-output.
+     - medium
+     - Open. No root gate enable was among the hold misses of the run 30 tree (func and shift, SS and FF,
+       placement parasitics), which had the same unshared chains; tapping the spine for the register's chain is
+       not done.
+     - timing of the run 30 tree
+   * - 59
+     - Every balance and the port register step measure at SS only, and the spine is cell delay while the deep
+       branches carry more wire, which scales differently at FF, so branches balanced at SS can stand apart at
+       FF. Late port registers are only reported.
+     - low
+     - Open. The run 30 clock report gives the branch means at FF (531.4 to 564.4 ps) beside those at SS, and
+       the sign-off clocks check judges the port registers' skew.
+     - ``make clock-report``; signoff clocks
+   * - 60
+     - In shift, if both clock pins carry the scan clock, the paths of the AHB crossing between the fabric
+       registers and the compute registers, about 500 ps apart in insertion, would need about 540 ps of hold
+       padding at SS.
+     - medium
+     - None needed as specified: shift times ``clk`` and ``hclk`` as their own clocks and the crossing under its
+       own exceptions (section Clock-domain crossings). The shift timing of the run 30 tree showed no hold miss
+       on those paths.
+     - timing of the run 30 tree
+   * - 61
+     - The section Advance enable gave the SRAM gates the enable ``adv | rst``, while the plane buffer and the
+       resets sections open them only for an access and never in reset.
+     - low
+     - A fault of the document: the RTL gates each SRAM on its own access (``sram_access``), qualified with
+       ``adv`` in the transpose buffers. The section Advance enable now says so.
+     - bench runs (the SRAM model's reads)

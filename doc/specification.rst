@@ -165,10 +165,15 @@ root buffer beside the pin, a buffer chain north to a trunk buffer at the middle
 each half of the row and one tap buffer in the channel of each SRAM pair, which drives the two gates there. Every
 gate is therefore at the same depth and at about the same wire length from the pin. The branch roots, this one
 included, then get delay buffers until the mean clock arrival below each matches the latest branch mean at SS.
-On an engine's branch these buffers stand between the pin and the root gate, and only the repeaters that the
-gate's wire to its tree needs (one for each 60 um) follow the gate. The root gates, the gates' enable register,
+These buffers stand between the pin and the root, and on an engine's branch only the repeaters that the gate's
+wire to its tree needs (one for each 60 um) follow the gate. The buffers ahead of the roots are then merged into
+one delay spine of ``BUFx12`` beside the pin, and each root takes its clock from the spine at the depth of its own
+buffers. Two branches then share the spine down to the shallower root, so the 5% derate of each mode does not
+apply twice to that part of a path between them. Each stage of the spine drives the next one and the roots at its depth, so
+the merge moves the branches, and a second balance after it adds buffers between a tap and its root until every
+branch mean again matches the latest one. The root gates, the gates' enable register,
 the copy of the reset that it takes and the two stages of the ``rst_n`` synchronizer are placed beside the ``clk``
-pin before global placement, so that placement sees the wires that the tree step leaves them. After the branch
+pin before global placement, so that placement sees the wires that the tree step leaves them. After the second
 balance, the enable register moves from the free branch to a buffer chain of its own from the pin. The chain
 clocks it earlier than the free registers, so that the slack of its input and the worst slack of the gates'
 enables come out about equal, but never before the latest root gate, so that no gate sees its enable change at
@@ -486,8 +491,9 @@ Advance enable
 
 The compute pipeline from the plane-buffer reads to the output buffers advances under one enable, ``adv``. It is
 high when something is in flight and neither output buffer is full. It is implemented as the root clock gate of
-each engine and of each SRAM in read use (enable ``adv | rst``), so every register of the passes, transposes,
-quantizer, rate and reconstruction runs on the gated clock ``clk_adv`` and needs no enable of its own. A cycle
+each engine (enable ``adv | rst``), so every register of the passes, transposes, quantizer, rate and
+reconstruction runs on the gated clock ``clk_adv`` and needs no enable of its own. Each SRAM's own gate opens
+only for an access of that SRAM, which a transpose buffer also qualifies with ``adv``. A cycle
 below is a cycle of ``clk_adv``. Because the whole pipeline stops and starts together, the latency of every
 transform size is fixed. The descriptor intake, the residual write side, the configuration, the cost unit and the
 output buffers run on the free clock. The cost unit takes rate and SSE values only in cycles in which its copy of

@@ -52,13 +52,16 @@ proc insert_delay_ahead {gate count {branch ""}} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set input [$gate findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$gate findITerm A]
+  }
   if {$branch eq ""} {
     set branch [regsub {^u_cg_} [lindex [split [$gate getName] /] 0] {}]
   }
   set location [$gate getLocation]
   set index 0
   for {set step 1} {$step <= $count} {incr step} {
-    while {[$block findInst clkahead_${branch}_$index] ne "NULL"} {
+    while {[$block findInst clkahead_${branch}_$index] ne "NULL" || [$block findNet clkaheadnet_${branch}_$index] ne "NULL"} {
       incr index
     }
     set buffer [odb::dbInst_create $block $cell clkahead_${branch}_$index]
@@ -74,13 +77,9 @@ proc insert_delay_ahead {gate count {branch ""}} {
   }
 }
 
-# a delay for a branch root: ahead of an engine's root gate, after any other root
+# a delay for a branch root, ahead of it, where the spine below can take it over
 proc add_delay {root count} {
-  if {[string match ICG* [[$root getMaster] getName]]} {
-    insert_delay_ahead $root $count
-  } else {
-    insert_delay $root $count
-  }
+  insert_delay_ahead $root $count
 }
 
 # mean late arrival at the slow corner over a sample of the registers, or the SRAM clock pins, below a branch root
@@ -195,8 +194,8 @@ foreach root $branch_roots {
     incr added $repeaters
     incr ahead [expr {$count - $repeaters}]
   } else {
-    insert_delay $root $count
-    incr added $count
+    insert_delay_ahead $root $count
+    incr ahead $count
   }
 }
 utl::info FLW 956 "[dict size $top_buffers] buffers above the branch roots removed,\
@@ -316,8 +315,8 @@ lappend branch_roots $sram_root
 
 # trunk rule
 # The nets of the top of each tree get double width and spacing: nets that drive only buffers and gates,
-# span more than 50 um, and lie at most three tree levels below the pin, where the delay buffers after a
-# branch root count as no level. A first trial put 4,582 nets on the rule and global routing then took it off
+# span more than 50 um, and lie at most three tree levels below the pin, where the delay buffers of a
+# branch root and the spine count as no level. A first trial put 4,582 nets on the rule and global routing then took it off
 # 774 of them (GRT-0273); a second, with every such net over 20 um at any depth, put 1,671 on it, and the
 # router restarted its congestion loop for each net it took the rule off. Repair after the tree stopped on the
 # builder's own rule (ODB-0445), so this rule is taken off for repair and put back after it.
@@ -349,7 +348,7 @@ proc trunk_rule {state} {
         set inst [$iterm getInst]
         if {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
           set output [[$inst getFirstOutput] getNet]
-          set step [expr {[string match clkdelay_* [$inst getName]] || [string match clkahead_* [$inst getName]] ? 0 : 1}]
+          set step [expr {[regexp {^clk(delay|ahead|spine)_} [$inst getName]] ? 0 : 1}]
           if {$output ne "NULL" && $depth + $step <= 3} {
             lappend pending [list $output [expr {$depth + $step}]]
           }
@@ -369,8 +368,8 @@ set ::trunk_nets {}
 
 # branch balance
 # The builder's own delay estimate leaves the branch means up to 75 ps apart at SS. The mean arrival of a
-# sample of each branch's registers is measured, and every faster branch gets more chain buffers, ahead of
-# an engine's root gate and after any other root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
+# sample of each branch's registers is measured, and every faster branch gets more chain buffers ahead of its
+# root, each of which adds about 24 ps at SS. A buffer added near a root where the wire is short
 # adds less (eight on the SRAM branch added 126 ps in run 15), so later passes measure again and use the
 # delay that each branch's own buffers gave. That measure is not taken below 16 ps a buffer: one buffer on the
 # inverse column branch gave 7 ps, and the four that an 8 ps step then added gave 82 ps (run 16b).
@@ -400,6 +399,77 @@ foreach pass {1 2 3} {
     dict incr totals $name $count
     utl::info FLW 957 "pass $pass, $name: branch mean [format %.0f [expr {$mean * 1e12}]] ps at SS,\
       $count more delay buffers of [format %.0f [expr {$step * 1e12}]] ps"
+  }
+}
+
+# delay spine
+# Every branch leaves the clk pin through a chain of its own, so a path between two branches shares only the
+# pin, and the 5% derate of each mode then takes about a tenth of the whole insertion delay from it (run 30:
+# the worst setup path, from the forward transpose registers to their SRAM, had 0 ps of clock reconvergence
+# credit across 815 and 953 ps of clock). The chains ahead of the roots are therefore replaced by one spine
+# with a tap at each chain's length, so that two branches share the spine up to the shorter one. A balance
+# pass after it measures again, since the pin's net then drives three loads instead of thirteen.
+proc chain_ahead {root} {
+  set input [$root findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$root findITerm A]
+  }
+  set chain {}
+  set driver [driver_of [$input getNet]]
+  while {$driver ne "NULL" && [string match clkahead_* [[$driver getInst] getName]]} {
+    set chain [linsert $chain 0 [$driver getInst]]
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  return [list $input $chain]
+}
+proc build_spine {roots} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set chains [lmap root $roots {chain_ahead $root}]
+  set longest [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]
+  set location [[$block findInst clkbuf_free] getLocation]
+  set taps [list [$block findNet clk]]
+  for {set step 1} {$step <= $longest} {incr step} {
+    set buffer [odb::dbInst_create $block $cell clkspine_$step]
+    set net [odb::dbNet_create $block clkspinenet_$step]
+    $net setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [lindex $taps end]
+    [$buffer findITerm Y] connect $net
+    lappend taps $net
+  }
+  foreach chain $chains {
+    lassign $chain input buffers
+    $input disconnect
+    set outputs [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach output $outputs {
+      if {[llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+    $input connect [lindex $taps [llength $buffers]]
+  }
+  utl::info FLW 983 "delay spine of $longest buffers, taps at [join [lsort -integer [lmap chain $chains {llength [lindex $chain 1]}]] {, }]"
+}
+build_spine $branch_roots
+foreach pass {4 5} {
+  trunk_rule on
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach root $branch_roots {
+    dict set means [$root getName] [branch_mean $root]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {name mean} $means {
+    set count [expr {round(($latest - $mean) / 24e-12)}]
+    add_delay [$block findInst $name] $count
+    utl::info FLW 957 "pass $pass, $name: branch mean [format %.0f [expr {$mean * 1e12}]] ps at SS,\
+      $count more delay buffers of 24 ps"
   }
 }
 

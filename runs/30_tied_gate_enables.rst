@@ -120,11 +120,167 @@ descriptor slot gate::
     [WARNING RSZ-0062] Unable to repair all setup violations.
     [INFO RSZ-0046] Found 9473 endpoints with hold violations.
 
-The hold repair started on 9,473 endpoints at -101.7 ps (``u_resid_buf/fwd_first1``) and was still running when
-this record was written, so the clock report, the timing with the sign-off constraints and the global route had
-not started.
+The second attempt ended with its session during the hold repair.
+
+Tree step, third attempt
+========================
+
+3a575ca stops the port register passes once a pass finds no early register, which saved the two hclk passes. The
+step ran again from the same placement at 8 threads and repeated the second attempt's figures through the setup
+repair. It took 2 h 29 min and 14.2 GB. The hold repair then ended with 1,301 buffers::
+
+        final |       0 |    1301 |            0 |    +1.4% | -56.540 | -1147.311 | u_resid_buf/fwd_first1$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Took 942 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -hold -verbose
+
+Clock report (``4_clock_report.txt``, placement parasitics, clock wires as M5), at SS::
+
+    clk    free                 register slow      9019     848.9     925.2     997.3     148.3
+    clk    u_cg_fwd_row         register slow     13819     859.6     918.4    1006.7     147.0
+    clk    u_cg_inv_col         register slow     19348     845.8     922.9     996.6     150.9
+    clk    u_cg_inv_row         register slow     20579     847.2     927.5    1018.5     171.3
+    clk    u_cg_rate            register slow       880     921.0     946.3     971.3      50.4
+    u_resid_buf/u_sram_u0.u_macro            slow       932.5          7.4
+    0 failed
+
+The register branch means lie between 918.4 and 946.3 ps, and the SRAM clock pins 5.1 to 7.4 ps after the free
+registers' mean.
+
+Timing with the sign-off constraints
+====================================
+
+Each mode and corner was timed in a session of its own on ``4_cts.odb`` with placement parasitics and clock wires
+as M5 (OpenSTA in OpenROAD, one corner's Liberty loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Setup endpoints below 0
+     - Hold WNS (ps)
+     - Hold endpoints below 0
+   * - func, SS
+     - -97.4 (TNS -52.6 ns)
+     - 3,431
+     - -40.2
+     - 29
+   * - func, FF
+     - +105.0
+     - 0
+     - -42.5
+     - 46
+   * - shift, SS
+     - +109.8
+     - 0
+     - -40.2
+     - 29
+   * - shift, FF
+     - +413.9
+     - 0
+     - -42.5
+     - 46
+
+The worst hold endpoints are ``u_resid_buf/fwd_first1`` (-42.5 ps at FF), the repair's own last worst, a scan
+input in the inverse row pass (-40.2 ps at SS) and entries of the quantizer's input register.
+
+The worst setup paths run from the forward transpose buffer's bank select (``tile_word``) to the write data of
+its second SRAM. The select drives 128 data multiplexers through an ``INVx1`` at 217 ps of slew, and the hold
+repair then put up to five buffers on each write data pin, which the SRAM's 50 ps hold time calls for. Every
+branch of the tree leaves the clk pin through a delay chain of its own (8 to 22 buffers ahead of the root gates, 20
+on the SRAM branch), so launch and capture share only the pin. The 5% derate of func then costs such a path about
+a tenth of the 815 to 953 ps of clock on either side, and the report shows 0 ps of clock reconvergence credit::
+
+    598.30 ^ u_cg_fwd_transpose/u_icg/GCLK (ICGx4_ASAP7_75t_R)
+    952.98 ^ u_fwd_transpose/tile_word[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+   1777.47 v u_fwd_transpose/u_sram1.u_macro/wd_in[101] (fakeram_256x128)
+   1758.07 ^ u_fwd_transpose/u_sram1.u_macro/clk (fakeram_256x128)
+      0.00   clock reconvergence pessimism
+    -97.39   slack (VIOLATED)
+
+A probe of the same database (a script outside the project) read the clock arrivals of the 3,000 worst setup
+paths and of every clock gate. On 773 of those paths the capture clock came more than 50 ps before the launch
+clock, and on 41 more than 100 ps. Inside each engine branch the registers that the root gate clocks directly
+arrive 20 to 45 ps after those behind the gates that synthesis inserted (inverse column pass 954.4 against 913.7
+ps, forward row pass 948.0 against 904.2 ps), since the tree builder balances the two trees of a root by its own
+estimate. 43 of the 1,750 gates miss their enable, the worst the descriptor slot gates (-85.9 ps, their registers
+326 ps after the gate's clock) and a scheduler gate over 72 registers (-67.1 ps).
+
+Global route
+============
+
+``make grt`` ran on the tree database at 8 threads in 1 h 49 min and 18.5 GB, 50 min of it in the router's pin
+access. Congestion fell faster than in run 27 (663, 98 and 2 congested gcells there), and the route ended without
+overflow::
+
+    congestion-5.rpt     247 congested gcells
+    congestion-10.rpt     51
+    congestion-15.rpt      2
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3691758       2297598           62.24%             0 /  0 /  0
+    M3             4394113       2303863           52.43%             0 /  0 /  0
+    M4             4553466       2449979           53.80%             0 /  0 /  0
+    M5             4530174       1376198           30.38%             0 /  0 /  0
+    M6             3445604       1308067           37.96%             0 /  0 /  0
+    M7             3724096        304330            8.17%             0 /  0 /  0
+    Total         24339211       10040035           41.25%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 6947442 um
+    [INFO ANT-0002] Found 0 net violations.
+
+This global route is kept to judge the placement's congestion. It is not routed further, because its tree is
+about 100 ps short of the clock and the tree step has changed since (below).
+
+Delay spine, trial on the tree database
+=======================================
+
+The same probe replaced the ahead chains of the ten root gates and the enable register on a copy of the database
+with one spine of 32 buffers, each root on the tap at its own chain's length, and timed it again without repair
+or a new balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - Setup WNS at SS (ps)
+     - Endpoints below 0
+     - TNS at SS (ns)
+     - Hold WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - tree of the third attempt
+     - -97.4
+     - 3,431
+     - -52.6
+     - -40.2
+     - -42.5
+   * - with the spine
+     - -96.7
+     - 3,080
+     - -47.1
+     - +2.0
+     - -38.6
+
+The worst path was unchanged, because the SRAM branch and the free branch were left off the spine, and the root
+gates arrived 55 to 67 ps earlier than before, since the pin's net lost ten of its loads. The tree step now puts
+every branch's balance delay ahead of its root, the SRAM and free branches included, builds the spine from those
+chains, and balances the branches again after it (``flow/post_cts.tcl``, reviewed as design review cases 56 to
+61).
+
+A tree step with that code and no repair (``TRIAL_REPAIR_ITERATIONS=0``, a build folder of its own) stopped after
+the spine on its second balance: the chains' inner nets were left behind, and a new delay buffer then found its
+net name taken (``invalid command name "NULL"`` at ``dbNet_create``). With the nets removed and the name search
+covering nets, the same code ran from a copy of that step's database saved before the spine::
+
+    [INFO FLW-0983] delay spine of 22 buffers, taps at 2, 8, 10, 12, 13, 14, 16, 17, 18, 19, 20, 22
+    [INFO FLW-0957] pass 4, u_cg_inv_col/u_icg: branch mean 828 ps at SS, 2 more delay buffers of 24 ps
+    [INFO FLW-0957] pass 5, u_cg_inv_col/u_icg: branch mean 874 ps at SS, 0 more delay buffers of 24 ps
+
+The branch means were 885 to 908 ps before the spine, 828 to 867 ps after it and 852 to 874 ps after the fourth
+pass. The tree builder gave that step 43 buffers above the branch roots where run 30 had 41, from the same
+placement, which was not traced.
 
 What was not run
 ================
 
-The end of the tree step, global and detailed routing, and every sign-off check of the layout.
+A whole tree step with the spine, its repair and timing, the routing of this design in rounds, and every
+sign-off check of the layout.

@@ -481,12 +481,13 @@ Slack is at SS in ``func`` unless a row says otherwise. Area is the standard-cel
      - 82,190 at synthesis
      - 30_tied_gate_enables.rst
    * - 30, clock gate test enables tied in synthesis, port register clocks
-     - 97b4ed9 RTL; placement with the flow of 484b33f, tree step of 79ef55b
-     - clock tree, setup repair done, hold repair running (the first attempt stopped with EST-0104)
-     - 9.5 placed; -76.9 after the tree's setup repair (flow constraints)
-     - 0.00 placed; 1,976 endpoints below 0 after the tree's setup repair
-     - 10.5 (SS), -2.6 (FF), ideal clocks; -101.7 at the start of the tree's hold repair
-     -
+     - 97b4ed9 RTL; placement with the flow of 484b33f, tree step of 3a575ca (the first attempt stopped with
+       EST-0104, the second with its session)
+     - clock tree with repair; global route (see record)
+     - 9.5 placed; -97.4 after the tree (func, placement parasitics)
+     - 0.00 placed; -52.6 after the tree, 3,431 endpoints below 0
+     - 10.5 (SS), -2.6 (FF), ideal clocks; -40.2 (SS) and -42.5 (FF) after the tree
+     - 0 at global route (2 congested gcells after fifteen extra iterations)
      -
      - 82,190 at synthesis
      - 30_tied_gate_enables.rst
